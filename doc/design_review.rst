@@ -1,0 +1,156 @@
+PRATTLE-SIC design review
+=========================
+
+Each row is a fault that was shown on a concrete case against the plan, with
+its severity, what the specification now does about it, and the test or run
+that must show the fix. Rows R1 to R11 came from the review of the first plan,
+and rows C1 to C4 from later changes to configuration, resets, clocking and
+output framing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - During pass ``k`` both signature buffers are live, one for the
+       regenerator (code ``k-1``) and one for the matched filter (code ``k``).
+       A signature for code ``k+1`` built during pass ``k`` would overwrite a
+       live buffer.
+     - serious
+     - Code ``k+1`` is built after pass ``k`` into the buffer freed by code
+       ``k-1``, at about 70 cycles a pass, which is counted in the field time
+       (about 13,900 cycles at ``MF_MACS`` 4 and 17,800 at 3).
+     - testbench runs codes and workload (``field_cycles``)
+   * - R2
+     - With products ordered by chip, parity and antenna, an odd symbol's last
+       products come late in its last chip. The decision then takes 8 cycles
+       at ``MF_MACS`` 3, 7 at 5 and 6 at 4, against a limit of 6.
+     - serious
+     - The older symbol's four products are issued first in every chip, and
+       the product stage ends in carry-save form. The worst decision is 6, 5,
+       6 and 6 cycles at 3, 4, 5 and 6 multipliers.
+     - workload run (``decision_latency_cycles``), RTL assertion on the
+       decision latency
+   * - R3
+     - A pass of 367 chips leaves each rotating signature register one step
+       short of a full turn. Reused by the regenerator in the next pass, it
+       subtracts signature chip 15 where chip 0 is due, and the interference
+       grows.
+     - serious
+     - Every buffer is realigned to chip 0 at the start of each pass that
+       uses it.
+     - codes run, with codes strong enough that a wrong subtraction changes
+       decisions
+   * - R4
+     - The decision is internal and every output is registered after scaling
+       and the queue, so the testbench sees at least 7 cycles, and queue waits
+       leave the latency unbounded.
+     - serious
+     - The soft symbol is formed and loaded into the output register in the
+       decision cycle, and an empty queue is bypassed. The testbench times
+       symbols that find the queue empty with ``sym_ready`` high.
+     - workload run (both latencies), backpressure run, RTL assertions on both
+       latencies
+   * - R5
+     - At ``MF_MACS`` 5 and 6 a write-back three cycles after its read can
+       meet a read of the same macro.
+     - minor
+     - A write-back that meets a read waits one cycle. The worst
+       read-modify-write is then 4 cycles.
+     - RTL assertion on port 0 (never a read and a write in one cycle), mixed
+       run
+   * - R6
+     - Nothing tied a tap set to its fields. Taps of the next slot, offered
+       during field 1, were used for field 2, and a core reset mid-slot left a
+       loaded bank without powers.
+     - serious
+     - A tap set serves exactly two fields. A new set is taken only while none
+       is valid or after two fields, chips only while the set has served fewer
+       than two, and a core reset clears the set.
+     - slot run (taps and chips offered together at every slot boundary),
+       core_reset run
+   * - R7
+     - A core reset alone returned the core's configuration to defaults, so
+       the next field ran on values that APB did not read back. An APB reset
+       during a transfer could hand the core cleared data.
+     - serious
+     - The core holds "configuration wanted" from its reset until it takes a
+       transfer, with ``chip_ready`` low meanwhile. APB sends its set on that
+       level and after its own reset, and its held copy changes only while no
+       transfer is open.
+     - core_reset, apb_reset and reset_min runs
+   * - R8
+     - An APB write during a field waited for the field to end (about
+       165 us, unbounded under backpressure) with ``apb_pready`` low, which
+       hangs the APB master.
+     - serious
+     - The core takes each transfer at once into a pending copy and
+       acknowledges within the synchronizer round trip. The pending copy
+       becomes active between fields.
+     - apb run (commits mid-field under sink backpressure, bound on
+       ``apb_pready`` low)
+   * - R9
+     - Rotated by 90 degrees, a macro's met4 supply pins become horizontal
+       bands parallel to the met5 straps, and the channels' met4 straps cannot
+       reach them, so no macro is supplied.
+     - serious
+     - A macro grid lays a met5 strap on each band and joins it with met4 to
+       met5 vias.
+     - placement run (unconnected-supply and power-grid checks), sign-off
+       grid check
+   * - R10
+     - With the open slots in the west and centre of the middle row, all the
+       traffic of antennas 2 and 3, the channel bank, the taps and the east
+       port crossed one cut of two 60 um channels, at least 320 nets against
+       about 280 usable tracks.
+     - serious
+     - The open slots are the middle two of the middle row, the channel-bank
+       macros sit at the row's ends facing the logic, and every pair channel
+       opens on the logic. A west strip carries the 131 chip pins.
+     - global-route run (overflow and congestion map)
+   * - R11
+     - A complex 16 x 8 product with its final add takes about 14 ns at
+       ``ss_100C_1v60``, more than the 12.82 ns period.
+     - serious
+     - The product stage ends in carry-save form, and the one carry-propagate
+       add sits in the accumulate stage.
+     - sign-off timing at the slow corner
+   * - C1
+     - A field could start on a half-written configuration, or the first
+       field of a slot could use the code map written for the next slot.
+     - serious
+     - Registers are sent as one set on a write to ``COMMIT``. A committed set
+       becomes active only at the first field of a new tap set, and after a
+       core reset the APB side resends the last committed set.
+     - apb run, core_reset run
+   * - C2
+     - A core reset between the two fields of a slot clears the tap set, so
+       the sources' later fields pair with the wrong taps.
+     - serious
+     - After a core reset the sources restart at a tap set followed by that
+       slot's first field. A field of wrong length counts as served, so the
+       count of fields per set never slips.
+     - core_reset run, errors run
+   * - C3
+     - The half-cycle SRAM read path assumes a 50% duty cycle. A high phase of
+       52% moves the falling edge 0.26 ns later and takes that time off the
+       path, which nothing in the constraints allowed for.
+     - serious
+     - The specification and the integration notes limit the duty cycle at
+       the ``core_clk`` pin to 50% +/- 2%. The constraints add 0.26 ns of
+       setup uncertainty to every path from a falling to a rising edge of
+       ``core_clk``.
+     - sign-off timing at the slow corner
+   * - C4
+     - A field with no enabled code sends no beat, so no beat carries
+       ``sym_last``, the field is never served and the next field is never
+       accepted.
+     - serious
+     - Such a field sends one empty beat with ``sym_index`` 31 and
+       ``sym_last``, and counts as served.
+     - codes run

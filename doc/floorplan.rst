@@ -1,0 +1,435 @@
+PRATTLE-SIC floorplan and clocking
+==================================
+
+The ten macros take about two thirds of the core, so the floorplan is set by
+where their port 0 pins face and by the residual traffic between each bank
+and the central logic. We place the macros on a grid of four columns and
+three rows. The two middle slots of the middle row stay open for the central
+logic (loader, matched-filter pool, signature stores and builder, ranker,
+sequencer, decision and output queue, APB registers). Each antenna's pair of
+residual macros faces across a pair channel that holds its ``sic_bank_port``,
+and every pair channel opens on a corner of the central logic.
+
+::
+
+                     taps enter down the middle channel (north)
+       +--------+------+--------+---+--------+------+--------+
+     w | a0_b0  | pair | a0_b1  | m | a2_b0  | pair | a2_b1  |
+     e |        |  A0  |        | i |        |  A2  |        |
+     s +--------+------+--------+-d-+--------+------+--------+  east:
+     t | chan_b0|   central logic, two open slots    | chan_b1| soft symbols
+       | port 0 |   and the channels between them    | port 0 | through the
+     s |  east  |                                    |  west  | horizontal
+     t +--------+------+--------+---+--------+------+--------+ channels
+     r | a1_b0  | pair | a1_b1  | m | a3_b0  | pair | a3_b1  |
+     i |        |  A1  |        | i |        |  A3  |        |
+     p +--------+------+--------+-d-+--------+------+--------+
+              APB, clocks, resets and scan enter from the south
+
+Horizontal channels run the full width above and below the middle row. The
+instance names in the picture drop the ``u_res_`` and ``u_`` prefixes.
+
+Macros
+------
+
+Every macro is ``sky130_sram_1kbyte_1rw1r_32x256_8``, 479.78 x 397.5 um as
+drawn. Four unrotated macros need 1,919 um across, more than the outline
+that 48% utilization gives, so every macro is rotated to 397.5 um wide and
+479.78 um tall (190,713 um2 each, 1,907,126 um2 for ten).
+
+We read the pin and supply shapes from the kit's LEF of the macro and placed
+one instance in each rotated orientation to see where they land. Port 0 lies
+on one long edge and one corner:
+
+- ``clk0``, ``addr0[0]``, ``wmask0``, ``din0`` and ``dout0`` are met4 pins on
+  the long edge, from 29 um (``clk0``) to 334 um (``dout0[31]``) along it,
+  measured from the control corner.
+- ``csb0``, ``web0`` and ``addr0[7:1]`` are met3 pins on the short edge, 28 to
+  171 um from that same corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - port 0 edge
+     - control corner
+     - used for
+   * - ``R90``
+     - east
+     - south-east
+     - west macro of a north pair, ``u_chan_b0``
+   * - ``MXR90``
+     - west
+     - south-west
+     - east macro of a north pair, ``u_chan_b1``
+   * - ``MYR90``
+     - east
+     - north-east
+     - west macro of a south pair
+   * - ``R270``
+     - west
+     - north-west
+     - east macro of a south pair
+
+With these orientations both macros of a pair show the same bit of ``dout0``
+at the same height, so the bank-select mux of each bit takes its two inputs
+straight across the channel. The control corners face the horizontal channel
+next to the pair channel's mouth.
+
+Port 1 is tied off, but its pins are not all on the far side. ``addr1[7:4]``
+sit on the port 0 edge, about 415 um from the control corner. ``clk1``,
+``addr1[0]``, ``csb1`` and ``addr1[3:1]`` sit on the opposite long edge and
+on the far short edge. On the north and south rows and in the east column
+some of these edges are the core boundary, so the tie wires must reach them
+from outside the core, which is one reason for the margin between core and
+die below.
+
+The LEF obstructs met1 to met4 over the whole macro and leaves met5 free. No
+signal crosses a macro, and the met5 straps of the core grid can run over
+them.
+
+Sizes
+-----
+
+The first size fixes the channels from the data flow and the sizes of the
+macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - count
+     - total (um)
+   * - west pin strip
+     - 50
+     - 1
+     - 50
+   * - macro columns
+     - 397.5
+     - 4
+     - 1,590
+   * - pair channels
+     - 80
+     - 2
+     - 160
+   * - middle channel
+     - 40
+     - 1
+     - 40
+   * - core width
+     -
+     -
+     - 1,840
+   * - macro rows
+     - 479.78
+     - 3
+     - 1,439.34
+   * - horizontal channels
+     - 60
+     - 2
+     - 120
+   * - core height
+     -
+     -
+     - 1,559.34
+
+This gives a core of 2,869,186 um2 at 1.18:1, with 962,060 um2 outside the
+macros. At 48% that holds 0.462 mm2 of standard cells.
+
+Utilization is the placed standard-cell area ``C`` (fill, decap and tap cells
+left out) over the core area outside the macros. The core area therefore
+follows from the measured cell area as
+
+``A_core = 1,907,126 um2 + C / 0.48``.
+
+The macros stay flush with the core edge and on the grid, and every channel
+scales by the same factor ``k`` from its first width (pair channels ``80k``,
+middle channel ``40k``, horizontal channels ``60k``, the pin strip staying at
+50 um). ``k`` is the positive root of
+
+``(1,640 + 200k) x (1,439.34 + 120k) = A_core``
+
+and the core is then ``1,640 + 200k`` um wide and ``1,439.34 + 120k`` um tall.
+The outline is fixed from the cell area measured at RTL freeze, rounded up to
+the placement site and row grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell area (mm2)
+     - ``k``
+     - pair channel (um)
+     - core (um)
+     - aspect
+   * - 0.36
+     - 0.59
+     - 48
+     - 1,759 x 1,511
+     - 1.16
+   * - 0.40
+     - 0.76
+     - 60
+     - 1,791 x 1,530
+     - 1.17
+   * - 0.46
+     - 1.00
+     - 80
+     - 1,840 x 1,559
+     - 1.18
+   * - 0.50
+     - 1.15
+     - 92
+     - 1,870 x 1,577
+     - 1.19
+   * - 0.55
+     - 1.34
+     - 107
+     - 1,908 x 1,600
+     - 1.19
+
+The aspect stays between 1.16 and 1.19 over the whole range, well inside 1:1
+to 1.4:1. The grid holds for cell areas from about 0.36 to 0.55 mm2:
+
+- Below about 0.36 mm2 the pair channels fall under 48 um, and their mouths
+  no longer carry the bank port's traffic (see the track counts below).
+- Above about 0.55 mm2 the grid still fits, but the pair channels pass
+  107 um, more than the bank ports need, and the residual and clock wires
+  lengthen with them. The slot assignment is redrawn there.
+
+The die extends about 10 um beyond the core on every side, rounded to whole
+sites and rows. This margin holds the block pins, lets the east and south pins spread beyond the
+channel mouths, and carries the port 1 tie wires of the corner macros.
+
+Other rules for the macros:
+
+- Each macro sits on the manufacturing grid, with a halo for the tap rows.
+- No channel is narrower than 14 um, because rows narrower than that get no
+  tap cells.
+- The channel mouths round the central logic get soft placement blockages, so
+  that the router keeps room where the traffic turns.
+- Each ``sic_bank_port`` is kept in its own pair channel by a placement
+  region. The track counts below rely on this.
+
+Channel mouths
+--------------
+
+The residual traffic leaves each pair channel through its mouth on the
+central logic. Counted from the unit split, one bank port exchanges about
+110 signals with the central logic (estimate): the loader's 32-bit write
+data, the 32-bit subtracted chip to the matched filter, the 22-bit
+regenerated chip, about 13 address and control lines, the shift setting and
+the scan and clock-gate lines. The macro pins themselves stay inside the
+pair channel.
+
+Tracks are counted from the kit's technology LEF. Pitches are 0.34 um on
+met1 (horizontal), 0.46 um on met2 (vertical), 0.68 um on met3 (horizontal)
+and 0.92 um on met4 (vertical). We count 70% of the met2 to met4 tracks as
+usable after power straps and vias, and 30% of met1, which the cells' pins
+and rails mostly take (both estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - width (um)
+     - tracks across it
+     - usable
+     - demand (estimate)
+   * - pair channel mouth (each of four)
+     - 80
+     - 173 met2, 86 met4
+     - 181
+     - 110, and 150 at A1 and A3 with the south pins
+   * - middle channel, north mouth
+     - 40
+     - 86 met2, 43 met4
+     - 90
+     - 27 tap pins
+   * - middle channel, south mouth
+     - 40
+     - 86 met2, 43 met4
+     - 90
+     - 23 pins and the clock roots
+   * - horizontal channel, west end (each)
+     - 60
+     - 176 met1, 88 met3
+     - 114
+     - about 66 chip pins
+   * - horizontal channel, east end (each)
+     - 60
+     - 176 met1, 88 met3
+     - 114
+     - 22 symbol pins
+   * - west pin strip, across
+     - 50
+     - 108 met2, 54 met4
+     - 113
+     - at most 66
+
+Every cut fits with the bank ports in their pair channels. A planning
+figure of about 3,000 signals between the banks and the central logic would
+put about 750 at each 80 um mouth, four times its tracks. The floorplan
+therefore depends on the bank ports staying in their pair channels, where the
+macro pins are wired locally.
+
+Pins
+----
+
+Pins are placed by edge to match the neighbours (slot buffer west, taps
+north, bit-rate processor east, APB and test from the south).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - placement
+   * - west
+     - ``chip_valid``, ``chip_ready``, ``chip_data[127:0]``, ``chip_last``
+     - 131
+     - along the pin strip, on met3, carried to the two horizontal channels
+   * - north
+     - ``tap_valid``, ``tap_ready``, ``tap_data[23:0]``, ``tap_last``
+     - 27
+     - at the middle channel's north mouth
+   * - east
+     - ``sym_valid``, ``sym_ready``, ``sym_i``, ``sym_q``, ``sym_code``,
+       ``sym_index``, ``sym_last``
+     - 44
+     - 22 at each horizontal channel's east end
+   * - south
+     - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``,
+       ``test_mode``, ``scan_en``, APB control and ``apb_paddr``
+     - 23
+     - at the middle channel's south mouth, ``core_clk`` at its centre
+   * - south
+     - ``apb_pwdata``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 40
+     - at the south mouth of the A1 pair channel
+   * - south
+     - ``apb_prdata``, ``scan_in[7:4]``, ``scan_out[7:4]``
+     - 40
+     - at the south mouth of the A3 pair channel
+
+The block has 305 signal pins. The south pins need 103 tracks, more than the
+middle channel's 90, so the APB data buses enter through the south pair
+channels, whose south ends carry no residual traffic.
+
+Power grid
+----------
+
+The grid follows the channels:
+
+- met1 rails follow the cell rows.
+- met4 straps run in every vertical channel and in the pin strip.
+- met5 straps run across the whole core, over the macros as well, since the
+  macros leave met5 free.
+- Each rotated macro gets a macro grid. Its met4 supply pins are now
+  horizontal bands 1.74 um tall along its top and bottom edges (``vssd1`` at
+  1.36 to 3.10 um and ``vccd1`` at 4.76 to 6.50 um from each edge). A 1.6 um
+  met5 strap is laid on each band (1.43 to 3.03 um and 4.83 to 6.43 um), joined
+  to it by met4 to met5 vias and, past the macro edge, to the channel met4
+  straps. The core straps keep clear of these four straps.
+
+Signals use met1 to met4 only. The block's supply pins are its met5 straps,
+which the chip top meets at the block's east and west edges, because sky130
+has no layer above met5.
+
+IR drop is estimated at 6 mW per macro and about 40 mW for the logic
+(estimate, to be replaced by the workload's power figure), 100 mW in all, so
+55.6 mA on each rail at 1.8 V. The limit is 3% (54 mV) per rail, split with
+the chip top (PRATTLE-SIC integration notes, Supplies and IR drop).
+
+- Along a met5 strap of 1.6 um (0.0178 ohm/um from 0.0285 ohm a square) at a
+  27.2 um pitch, each of 57 straps carries 0.98 mA over 1,840 um. Fed from
+  both ends, the drop at the middle is ``I r L / 8`` = 4.0 mV (0.22%). Fed
+  from one end it is 16 mV (0.88%).
+- One macro band strap carries half a macro's 3.3 mA over 397.5 um, fed from
+  both ends: 1.5 mV.
+- The met4 straps and met1 rails down to the cells add a few millivolts
+  (estimate).
+
+The block's own drop is therefore about 10 mV (0.55%) with both edges fed,
+within the block's share of 1.5%.
+
+Clocks
+------
+
+``core_clk`` enters at the south mouth of the middle channel, below the
+central logic, and the tree root runs up that channel. ``apb_clk`` enters
+beside it.
+
+The tree balances the ten macro clock pins with the flops. The capture flop
+of the half-cycle read path is clocked by the rising edge at its own pin,
+while the macro launches on the falling edge at ``clk0``, so every picosecond
+by which a macro's clock trails its capture flops comes straight off that
+path. For this reason the macro clock pins are sinks of the register tree,
+never of a separate macro tree, and the tree's skew is bounded at 0.15 ns
+(estimate). Each macro's ``clk0`` lies 29 um from its control corner, next to
+the bank port's capture flops, so macro and flops share a branch.
+
+The macro clocks are not gated. ``csb0`` already stops every access, and a
+gate would add its delay to the half-cycle path.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``sic_clock_gate``,
+placed beside the registers they drive: one per signature buffer and
+antenna, one per multiplier and one per unit that idles between fields, plus
+those that synthesis infers. Their test enable is ``scan_en``, so every flop
+is clocked in shift.
+
+In ``shift``, ``sic_clock_mux`` switches the APB domain to ``core_clk``. The
+mux sits beside the APB registers in the central logic, and the APB branch
+after it is balanced to the core tree, because the chains cross between the
+domains without lockup latches and hold in shift depends on that balance.
+``scan_en`` reaches every scan flop and clock gate, about 8,000 loads, and
+gets its own buffer tree from the south mouth.
+
+Half-cycle read budget
+----------------------
+
+The residual macros give read data after the falling edge of ``clk0``, and
+the capture flop behind the bank-select mux samples it on the next rising
+edge. We timed this path on a scratch netlist of one macro, a ``buf_4``
+driving 60 fF, a ``mux2_2`` and a ``sdfxtp_1`` with OpenSTA, using the slow
+standard-cell corner (``ss_100C_1v60``) and the macro's typical view with a
+20% late derate. Clocks were ideal, and the skew and the 5% on-chip
+variation were added by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - half period
+     - 6.41
+   * - duty-cycle allowance (50% +/- 2%)
+     - -0.26
+   * - setup uncertainty (3% of the period)
+     - -0.385
+   * - ``clk0`` fall to ``dout0`` (0.484 typical at full load, +20%)
+     - -0.58
+   * - buffer at the macro pin and wire across the channel
+     - -0.33
+   * - bank-select mux
+     - -0.64
+   * - capture flop setup
+     - -0.41
+   * - skew between ``clk0`` and the capture flop (estimate)
+     - -0.15
+   * - on-chip variation on the cells (estimate)
+     - -0.05
+   * - slack (estimate)
+     - 3.61
+
+The Liberty arc is 0.339 to 0.484 ns typical across its load range, so the
+path has about 3.6 ns to spare. The slack rests on a typical-only macro view
+and is an estimate until the routed sign-off timing replaces it.
+
+The limit that binds in the layout is the pin's load, not the time.
+``dout0`` allows at most 27.6 fF, which is about 150 um of route with the
+buffer's input (estimate from the kit's wire capacitance). The buffer or
+mux for each bit must therefore stand within that distance of its pin. The
+data pins span 195 um of the macro edge, so the bank port's capture flops
+and muxes form a column in the pair channel beside them.
