@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and a test bypass.
+module sic_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic sync_stage1;   // metastable on release, feeds sync_stage2 only
+  logic sync_stage2;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      sync_stage1 <= 1'b0;
+      sync_stage2 <= 1'b0;
+    end else begin
+      sync_stage1 <= 1'b1;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  // The pin drives the domain directly in test mode so that scan controls every reset.
+  assign rst_n_out = test_mode ? rst_n_in : sync_stage2;
+
+endmodule
