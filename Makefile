@@ -1,0 +1,113 @@
+DESIGN := prattle_sic
+BUILD ?= build/flow
+THREADS := 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+SHELL := /bin/bash
+
+SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# KIT
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+MEMORIES := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACRO := sky130_sram_1kbyte_1rw1r_32x256_8
+KIT := build/flow/kit
+TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB := $(CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+MACRO_LEF := $(KIT)/lef/$(MACRO).lef
+MACRO_LIB := $(KIT)/lib/$(MACRO)_TT_1p8V_25C.lib
+
+include tools/tools.mk
+
+FLOW_ENV = DESIGN_TOP=$(DESIGN) BUILD=$(BUILD) PLATFORM=$(PLATFORM) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+  MACRO_LEF=$(MACRO_LEF) SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) \
+  MACRO_LIB=$(MACRO_LIB) FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc
+
+.PHONY: all kit synth floorplan grid place picture check equiv early ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+# STAGE STAMPS
+# A stamp changes only when the content of its inputs changes, so a touched file redoes nothing.
+stamp = @mkdir -p $(@D); md5sum $(filter-out FORCE,$^) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# MEMORY SET
+# The flow sees only this copy, which leaves the 512x32 macro out. The 256x32 LEF gains a gate area on
+# each input so that antenna repair protects its pins, and its Liberty loses the 0.04 ns slew limit on
+# the address and mask pins, which no cell meets; the constraints set the limit instead.
+kit: $(MACRO_LEF) $(MACRO_LIB)
+
+$(MACRO_LEF) $(MACRO_LIB) &: $(MEMORIES)/lef/$(MACRO).lef $(MEMORIES)/lib/$(MACRO)_TT_1p8V_25C.lib
+	rm -rf $(KIT) && mkdir -p $(KIT)
+	for folder in lef lib gds verilog; do \
+	  mkdir -p $(KIT)/$$folder; \
+	  find $(MEMORIES)/$$folder -maxdepth 1 -type f ! -name '*32x512*' -exec cp {} $(KIT)/$$folder/ \; ; \
+	done
+	sed -i '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(MACRO_LEF)
+	sed -i '/max_transition *: *0.04 *;/d' $(MACRO_LIB)
+	! ls $(KIT)/*/*32x512* 2>/dev/null
+
+# SYNTHESIS
+synth: $(BUILD)/synth/$(DESIGN).v
+
+$(BUILD)/stamps/synth.md5: $(SOURCES) constraints/func.sdc tools/synth.tcl $(MACRO_LIB) $(MACRO_LEF) FORCE
+	$(stamp)
+
+# FLOORPLAN, GRID AND PLACEMENT
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+grid: $(BUILD)/grid/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+
+$(BUILD)/stamps/floorplan.md5: $(BUILD)/synth/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan.md5
+	@mkdir -p $(@D)
+	$(call pnr,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+$(BUILD)/stamps/grid.md5: $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/pdn.tcl FORCE
+	$(stamp)
+
+$(BUILD)/grid/$(DESIGN).odb: $(BUILD)/stamps/grid.md5
+	@mkdir -p $(@D)
+	$(call pnr,flow/pdn.tcl,$(@D)/grid.log)
+
+$(BUILD)/stamps/place.md5: $(BUILD)/grid/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(stamp)
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place.md5
+	@mkdir -p $(@D)
+	$(call pnr,flow/place.tcl,$(@D)/place.log)
+
+# The router draws no pictures, so the placed DEF is drawn by the viewer.
+picture: $(BUILD)/place/layout.png
+
+$(BUILD)/place/layout.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
+	$(FLOW_ENV) $(VIEWER) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# CHECKS
+# Each mode is checked in a session of its own, because constraints read later add to earlier ones.
+check: $(BUILD)/place/$(DESIGN).odb
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	  CHECK_SDC=$$sdc $(FLOW_ENV) $(PNR) -log $(BUILD)/place/check_$$(basename $$sdc .sdc).log flow/checks/constraints.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(BUILD)/place/check_$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
+	$(FLOW_ENV) $(PNR) -log $(BUILD)/place/check_floorplan_scan.log flow/checks/floorplan_scan.tcl > /dev/null 2>&1 \
+	  || { grep FAIL $(BUILD)/place/check_floorplan_scan.log | head -20; exit 1; }
+	grep -h "constraint check\|utilization\|chain\|floorplan and scan" $(BUILD)/place/check_*.log
+
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff-early
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) equiv check early
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,90 @@
+{
+  "top": "prattle_sic",
+  "files": [
+    "rtl/sic_pkg.sv",
+    "rtl/sic_sram.sv",
+    "rtl/sic_clock_gate.sv",
+    "rtl/sic_clock_mux.sv",
+    "rtl/sic_sync.sv",
+    "rtl/sic_reset_sync.sv",
+    "rtl/sic_ranker.sv",
+    "rtl/sic_signature_builder.sv",
+    "rtl/sic_apb_regs.sv",
+    "rtl/sic_sequencer.sv",
+    "rtl/sic_loader.sv",
+    "rtl/sic_bank_port.sv",
+    "rtl/sic_signature_store.sv",
+    "rtl/sic_matched_filter.sv",
+    "rtl/sic_decision.sv",
+    "rtl/prattle_sic.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 12.82,
+      "target_ns": 12.82
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "prattle_sic_tb",
+    "files": [
+      "tb/sic_tb_pkg.sv",
+      "tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/prattle_sic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=codes +seed=3",
+      "+test=cases +seed=4",
+      "+test=errors +seed=5",
+      "+test=apb +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=apb_reset +seed=8",
+      "+test=reset_min +seed=9"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sic_model.py",
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

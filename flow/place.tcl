@@ -1,0 +1,71 @@
+source flow/setup.tcl
+load_stage grid $::env(FUNC_SDC)
+set reports $build/place
+file mkdir $reports
+
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_*}
+
+# FIRST PLACEMENT
+# A quick wire-length placement gives the flops places, so that the chains can follow them.
+global_placement -density 0.55 -skip_io
+source flow/scan.tcl
+scan_stitch
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density 0.55 -skip_initial_place
+
+# REPAIR
+# scan_en is held by case analysis in the functional constraints, so it gets its tree only by name.
+estimate_parasitics -placement
+repair_design -case_ports
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# TIMING REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $reports/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/hold_fast.rpt
+set figures [dict create \
+    setup_wns_ns [format %.3f [worst_slack -max -corner slow]] \
+    setup_tns_ns [format %.3f [total_negative_slack -max -corner slow]] \
+    hold_wns_ns [format %.3f [worst_slack -min -corner fast]]]
+
+# GLOBAL ROUTE
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+
+# UTILIZATION
+# Standard-cell area over the core outside the macro footprints, with taps and fill left out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
+set macro_area 0.0
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match *tapvpwrvgnd* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+dict set figures cells $cells
+dict set figures cell_area_um2 [format %.0f $cell_area]
+dict set figures macro_area_um2 [format %.0f $macro_area]
+dict set figures core_area_um2 [format %.0f $core_area]
+dict set figures utilization_pct [format %.2f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+dict set figures core_for_48_pct_um2 [format %.0f [expr {$macro_area + $cell_area / 0.48}]]
+
+set channel [open $reports/figures.txt w]
+dict for {name value} $figures { puts $channel "$name $value" }
+close $channel
+puts "placement figures: $figures"
+
+save_stage place

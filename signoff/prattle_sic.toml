@@ -1,0 +1,62 @@
+include = "signoff/prattle_sic.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/prattle_sic.v"
+def = "build/flow/final/prattle_sic.def"
+gds = "build/flow/final/prattle_sic.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.4]
+output_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 30
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "build/flow/kit/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib = { typical = "build/flow/kit/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[timing.macro_pin]]
+name = ["u_res_a*_b*.u_macro/addr0*", "u_res_a*_b*.u_macro/wmask0*", "u_res_a*_b*.u_macro/addr1*",
+        "u_chan_b*.u_macro/addr0*", "u_chan_b*.u_macro/wmask0*", "u_chan_b*.u_macro/addr1*"]
+reason = "the macro's view limits the address and mask slew to 0.04 ns, which no cell meets; the constraints hold these pins to 1.5 ns"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins released through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are bypassed and the resets are held inactive"
