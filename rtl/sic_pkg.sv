@@ -2,7 +2,7 @@
 package sic_pkg;
 
   // MATCHED FILTER POOL
-  localparam int MF_MACS = 4;                     // accepted 3 to 6
+  localparam int MF_MACS = 3;                     // accepted 3 to 6
 
   // FIELD AND PASS
   localparam int FIELD_CHIPS = 367;
