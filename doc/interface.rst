@@ -184,11 +184,15 @@ fields served. If ``tap_last`` comes earlier, or is 0 on word 511, the set is
 invalid, the tap-error count increases by one, and words up to and including
 ``tap_last`` are taken and dropped. No set is valid after an error.
 
+A missing ``tap_last`` therefore swallows the words of the next set as
+well, which counts as one tap error.
+
 Field. 367 beats with ``chip_last`` on beat 366. ``chip_ready`` is 1 only while
 the core is out of reset, configuration is not wanted, a valid set has served
 fewer than two fields, and no field is being detected. If ``chip_last`` comes
 early, the field ends at that beat. If it is 0 on beat 366, beats up to and
-including ``chip_last`` are taken and dropped. Either way the field-error
+including ``chip_last`` are taken and dropped (beat 366 is still written).
+Either way the field-error
 count increases by one, the field is not detected, one error beat is sent, and
 the field counts as served.
 
@@ -293,5 +297,17 @@ in its first access cycle except a commit that waits for an open transfer.
      - 0
      - bit 0 configuration wanted, bit 1 set valid, bits 3:2 fields served of the set, bit 4 field in detection
 
-Unused bits read 0 and ignore writes. ``STATUS`` and ``STATE`` lag the core by
+Unused bits read 0 and ignore writes. A write to ``ID``, ``STATUS`` or
+``STATE`` completes without error and changes nothing. ``COMMIT`` bit 0 reads
+1 from the commit until the transfer has closed. ``STATE`` bit 0 is the APB
+side's synchronized copy of the core's "configuration wanted" level.
+
+The APB side sees a core reset through a two-flop synchronizer, so
+``COMMIT`` and ``STATUS`` start and stop giving ``apb_pslverr`` 2 to 3
+``apb_clk`` cycles after the core reset is asserted and released. An access
+that starts within 2 ``apb_clk`` cycles after ``apb_rst_n`` is released may
+take wait states, at most 16, and then completes without error. A commit in
+that window waits behind the automatic send of the reset values. The APB side
+relies on ``core_clk`` running, at least twice as fast as ``apb_clk``, during
+an APB reset. ``STATUS`` and ``STATE`` lag the core by
 at most 24 ``apb_clk`` cycles.
