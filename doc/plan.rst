@@ -141,8 +141,9 @@ Field schedule
    ``sym_last``, so every accepted field ends with exactly one ``sym_last``.
    Each of these fields counts as served.
 
-A field is served when its last beat has been loaded into the output register
-or queue. Only then can a new tap set or a new field be accepted.
+A field is in detection from the edge after its ``chip_last`` beat until it
+is served, and it is served when its last beat has been loaded into the output
+register or queue. Only then can a new tap set or a new field be accepted.
 
 Signature buffers
 ~~~~~~~~~~~~~~~~~
@@ -234,8 +235,9 @@ that loads that symbol into the output register, at most 6.
      - 490
 
 Only the issue of new residual reads stops, on output backpressure or a
-signature that is not built yet. Nothing behind an issued read stalls. The
-output queue has room for every symbol in flight when issue stops. An empty
+signature that is not built yet. Nothing behind an issued read stalls. The output queue holds two beats behind the output register, and issue
+stops while three symbols are in flight, queued or in the register, so no
+symbol is ever dropped. An empty
 queue is bypassed, so a symbol that finds the queue empty with ``sym_ready``
 high leaves in its decision cycle.
 
@@ -343,6 +345,12 @@ is the last committed set.
 
 Status (field, tap-error and field-error counts, state flags) is copied back
 to the APB side by a second four-phase transfer that repeats continuously.
+
+Supplies
+~~~~~~~~
+
+The block has one supply pair, ``VDD`` and ``VSS`` (1.8 V), joined to every
+cell and to the macros' ``vccd1`` and ``vssd1``. Its pins are the met5 straps.
 
 Modes, scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
