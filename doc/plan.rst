@@ -235,11 +235,11 @@ that loads that symbol into the output register, at most 6.
      - 490
 
 Only the issue of new residual reads stops, on output backpressure or a
-signature that is not built yet. Nothing behind an issued read stalls. The output queue holds two beats behind the output register, and issue
-stops while three symbols are in flight, queued or in the register, so no
-symbol is ever dropped. An empty
-queue is bypassed, so a symbol that finds the queue empty with ``sym_ready``
-high leaves in its decision cycle.
+signature that is not built yet. Nothing behind an issued read stalls. The
+output queue holds two beats behind the output register, and issue stops
+while three symbols are in flight, queued or in the register, so no symbol is
+ever dropped. An empty queue is bypassed, so a symbol that finds the queue
+empty with ``sym_ready`` high leaves in its decision cycle.
 
 At the ports, the decision edge of a symbol is the edge after which
 ``sym_valid`` is 1 with that symbol's beat. A symbol that finds the queue empty
