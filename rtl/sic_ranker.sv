@@ -287,7 +287,11 @@ module sic_ranker (
         order <= '0;
         order_count <= active_count;
       end else if (rank_write) begin
-        order[4*rank +: 4] <= rank_code;
+        for (int k = 0; k < 16; k++) begin
+          if (rank == 4'(k)) begin
+            order[4*k +: 4] <= rank_code;
+          end
+        end
       end
     end
   end
