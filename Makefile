@@ -79,12 +79,15 @@ $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/stamps/grid.md5
 	@mkdir -p $(@D)
 	$(call pnr,flow/pdn.tcl,$(@D)/grid.log)
 
-$(BUILD)/stamps/place.md5: $(BUILD)/grid/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(BUILD)/stamps/place.md5: $(BUILD)/grid/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/congestion_map.py \
+  constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 
+# The congestion map and its tile table go beside the placed database.
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place.md5
 	@mkdir -p $(@D)
 	$(call pnr,flow/place.tcl,$(@D)/place.log)
+	python3 flow/congestion_map.py $(@D)/congestion.rpt --def $(@D)/$(DESIGN).def --macro-lef $(MACRO_LEF) --out $(@D)
 
 # The router draws no pictures, so the placed DEF is drawn by the viewer.
 picture: $(BUILD)/place/layout.png
@@ -113,3 +116,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+include flow/backend.mk

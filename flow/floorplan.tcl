@@ -7,8 +7,9 @@ source $::env(PLATFORM)/setRC.tcl
 
 # OUTLINE
 # The core is the macro grid plus its channels; the ring between die and core carries the pin escapes.
+# 1,840 x 1,572.16 um puts the placed cell area at 48% of the core outside the macros.
 set core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : 1840.0}]
-set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 1560.0}]
+set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 1572.16}]
 set margin_x 10.12
 set margin_y 10.88
 initialize_floorplan -site unithd \
@@ -27,25 +28,28 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # MACRO SLOTS
 # Every macro is turned a quarter so that it is 397.5 um wide and 479.78 um tall, with port 0 on a
 # vertical edge. The west column sits behind the pin strip, the east column and the top and bottom rows
-# sit flush with the core edge. Positions off the edge are rounded to whole sites and rows.
+# sit flush with the core edge.
 set macro_width 397.5
 set macro_height 479.78
 set pin_strip 50.14
 set pair_channel 80.04
 set site_width 0.46
-set row_height 2.72
+set gcell 6.9
 
 proc snap {value step} { expr {round($value / $step) * $step} }
 
+# The router's gcells are 6.9 um square from the die origin, and a macro edge that cuts a gcell row
+# leaves that row short of horizontal tracks. The middle row's top edge is set 1.84 um above a gcell
+# line, next to the centred place, so that the rows at both of its edges keep about three quarters of
+# their tracks. The core height above puts the top row's lower edge 0.74 um below a gcell line.
+set centred_top [expr {$core_bottom + ($core_top - $core_bottom + $macro_height) / 2}]
+set middle_top [expr {floor(($centred_top - 1.84) / $gcell + 0.5) * $gcell + 1.84}]
 set column_x [list \
     [expr {$core_left + $pin_strip}] \
     [expr {$core_left + $pin_strip + $macro_width + $pair_channel}] \
     [expr {$core_right - 2 * $macro_width - $pair_channel}] \
     [expr {$core_right - $macro_width}]]
-set row_y [list \
-    $core_bottom \
-    [expr {$core_bottom + [snap [expr {($core_top - $core_bottom - $macro_height) / 2}] $row_height]}] \
-    [expr {$core_top - $macro_height}]]
+set row_y [list $core_bottom [expr {$middle_top - $macro_height}] [expr {$core_top - $macro_height}]]
 
 # R90 puts port 0 on the east edge near the bottom, MXR90 on the west edge near the bottom,
 # MYR90 on the east edge near the top and R270 on the west edge near the top. Every port 0 thus faces
@@ -62,16 +66,16 @@ set slots {
     u_res_a3_b0 2 0 MYR90
     u_res_a3_b1 3 0 R270
 }
-set placed 0
+set macro_names [lmap inst [$block getInsts] {$inst getName}]
 foreach {wrapper column row orient} $slots {
-    set found [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] "${wrapper}?u_macro"]
+    set found [lsearch -all -inline $macro_names "${wrapper}?u_macro"]
     if {[llength $found] != 1} { error "macro slot $wrapper matches [llength $found] instances" }
     set inst [$block findInst [lindex $found 0]]
     if {[[$inst getMaster] getName] ne $macro_master} { error "[$inst getName] is not a $macro_master" }
     $inst setOrient $orient
-    $inst setLocation [expr {round([lindex $column_x $column] * $dbu)}] [expr {round([lindex $row_y $row] * $dbu)}]
+    $inst setLocation [expr {round([lindex $column_x $column] * $dbu / 5) * 5}] [expr {round([lindex $row_y $row] * $dbu / 5) * 5}]
     $inst setPlacementStatus FIRM
-    incr placed
+    dict set macros $wrapper $inst
 }
 
 # Every block instance must have a slot, so that no other memory reaches the layout.
@@ -80,23 +84,50 @@ foreach inst [$block getInsts] {
         error "block instance [$inst getName] ([[$inst getMaster] getName]) has no slot"
     }
 }
-puts "placed $placed macros"
+puts "placed [dict size $macros] macros"
 
-# CHANNEL MOUTHS
-# The placer would fill the mouths where the pair and middle channels meet the horizontal channels,
-# and global routing overflows there. Soft blockages keep them for wires and repair buffers.
-set mouth_depth 30.0
-set macro_bottom_top [expr {[lindex $row_y 0] + $macro_height}]
-set macro_top_bottom [lindex $row_y 2]
-set mouths {}
-foreach {left right} [list \
-        [expr {[lindex $column_x 0] + $macro_width}] [lindex $column_x 1] \
-        [expr {[lindex $column_x 1] + $macro_width}] [lindex $column_x 2] \
-        [expr {[lindex $column_x 2] + $macro_width}] [lindex $column_x 3]] {
-    lappend mouths [list $left [expr {$macro_bottom_top - $mouth_depth}] $right $macro_bottom_top]
-    lappend mouths [list $left $macro_top_bottom $right [expr {$macro_top_bottom + $mouth_depth}]]
+# CHANNELS
+# Channel edges are read back from the placed macros, in microns.
+proc edges {wrapper} {
+    set box [[dict get $::macros $wrapper] getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::dbu)}}
 }
-foreach box $mouths {
+proc gap {west east} {
+    lassign [edges $west] -> bottom left top
+    lassign [edges $east] right
+    list $left $bottom $right $top
+}
+
+set pair_a0 [gap u_res_a0_b0 u_res_a0_b1]
+set pair_a2 [gap u_res_a2_b0 u_res_a2_b1]
+set pair_a1 [gap u_res_a1_b0 u_res_a1_b1]
+set pair_a3 [gap u_res_a3_b0 u_res_a3_b1]
+set middle_upper [gap u_res_a0_b1 u_res_a2_b0]
+set middle_lower [gap u_res_a1_b1 u_res_a3_b0]
+set lower_channel [list [lindex [edges u_res_a1_b0] 3] [lindex [edges u_chan_b0] 1]]
+set upper_channel [list [lindex [edges u_chan_b0] 3] [lindex [edges u_res_a0_b0] 1]]
+
+# BLOCKAGES
+# Soft blockages keep global placement out, while repair, tree and tie cells may still be legalized
+# there. Every wire runs in the channels, because the macros block met1 to met4.
+# - the middle channels of the top and bottom rows, which carry the tap, clock, APB and test wires
+# - the first 30 um of each pair channel at its mouth, where the bank traffic turns
+# - the pin strip beside the top and bottom rows, which holds no pins
+set mouth_depth 30.0
+set keep_outs [list $middle_upper $middle_lower]
+foreach {pair opening} [list $pair_a0 bottom $pair_a2 bottom $pair_a1 top $pair_a3 top] {
+    lassign $pair left bottom right top
+    if {$opening eq "bottom"} {
+        lappend keep_outs [list $left $bottom $right [expr {$bottom + $mouth_depth}]]
+    } else {
+        lappend keep_outs [list $left [expr {$top - $mouth_depth}] $right $top]
+    }
+}
+foreach wrapper {u_res_a0_b0 u_res_a1_b0} {
+    lassign [edges $wrapper] left bottom right top
+    lappend keep_outs [list $core_left $bottom $left $top]
+}
+foreach box $keep_outs {
     lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
     set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
     $blockage setSoft
@@ -108,13 +139,15 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x 2.0 -halo_width_y 2.72 -row_min_width 14.0
 
 # PINS
+# Each group sits on the channel mouth that leads to its logic. The chip pins fill the west edge beside
+# the middle row and both horizontal channels, and the pin strip carries them into those channels.
 set west_ports {chip_valid chip_ready chip_data[*] chip_last}
 set north_ports {tap_valid tap_ready tap_data[*] tap_last}
 set east_upper_ports {sym_valid sym_ready sym_i[*] sym_code[*]}
 set east_lower_ports {sym_q[*] sym_index[*] sym_last}
-set south_apb_inputs {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}
-set south_apb_outputs {apb_prdata[*] apb_pready apb_pslverr}
-set south_control {core_rst_n apb_clk apb_rst_n test_mode scan_en scan_in[*] scan_out[*]}
+set south_middle_ports {core_rst_n apb_clk apb_rst_n test_mode scan_en apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pready apb_pslverr}
+set south_west_ports {apb_pwdata[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set south_east_ports {apb_prdata[*] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
 
 proc port_names {patterns} {
     set names {}
@@ -125,26 +158,19 @@ proc port_names {patterns} {
     }
     return $names
 }
+proc span {edge low high} { format "%s:%.2f-%.2f" $edge $low $high }
 
-set middle_left [expr {[lindex $column_x 1] + $macro_width}]
-set middle_right [lindex $column_x 2]
-set lower_channel [list $macro_bottom_top [lindex $row_y 1]]
-set upper_channel [list [expr {[lindex $row_y 1] + $macro_height}] $macro_top_bottom]
-set pair_west [list [expr {[lindex $column_x 0] + $macro_width}] [lindex $column_x 1]]
-set pair_east [list [expr {[lindex $column_x 2] + $macro_width}] [lindex $column_x 3]]
-proc span {edge range} { format "%s:%.2f-%.2f" $edge [lindex $range 0] [lindex $range 1] }
-
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
-set_io_pin_constraint -pin_names [port_names $north_ports] -region [span top [list $middle_left $middle_right]]
-set_io_pin_constraint -pin_names [port_names $east_upper_ports] -region [span right $upper_channel]
-set_io_pin_constraint -pin_names [port_names $east_lower_ports] -region [span right $lower_channel]
-set_io_pin_constraint -pin_names [port_names $south_apb_inputs] -region [span bottom $pair_west]
-set_io_pin_constraint -pin_names [port_names $south_apb_outputs] -region [span bottom $pair_east]
-set_io_pin_constraint -pin_names [port_names $south_control] -region [span bottom [list $middle_left $middle_right]]
+set_io_pin_constraint -pin_names [port_names $west_ports] -region [span left [lindex $lower_channel 0] [lindex $upper_channel 1]]
+set_io_pin_constraint -pin_names [port_names $north_ports] -region [span top [lindex $middle_upper 0] [lindex $middle_upper 2]]
+set_io_pin_constraint -pin_names [port_names $east_upper_ports] -region [span right {*}$upper_channel]
+set_io_pin_constraint -pin_names [port_names $east_lower_ports] -region [span right {*}$lower_channel]
+set_io_pin_constraint -pin_names [port_names $south_middle_ports] -region [span bottom [lindex $middle_lower 0] [lindex $middle_lower 2]]
+set_io_pin_constraint -pin_names [port_names $south_west_ports] -region [span bottom [lindex $pair_a1 0] [lindex $pair_a1 2]]
+set_io_pin_constraint -pin_names [port_names $south_east_ports] -region [span bottom [lindex $pair_a3 0] [lindex $pair_a3 2]]
 
 # The clock enters at the south mouth of the middle channel, under the central logic.
-place_pin -pin_name core_clk -layer met2 -location [list [snap [expr {($middle_left + $middle_right) / 2}] $site_width] 0.5] \
-    -force_to_die_boundary
+set middle_centre [snap [expr {([lindex $middle_lower 0] + [lindex $middle_lower 2]) / 2}] $site_width]
+place_pin -pin_name core_clk -layer met2 -location [list $middle_centre 0.5] -force_to_die_boundary
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 0.92
 
 # SCAN CELLS

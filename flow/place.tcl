@@ -10,12 +10,13 @@ set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 
 # FIRST PLACEMENT
 # A quick wire-length placement gives the flops places, so that the chains can follow them.
-global_placement -density 0.55 -skip_io
+# The blockages leave about 855,000 um2 to the cells, so the target sits just above their share.
+global_placement -density 0.60 -skip_io
 source flow/scan.tcl
 scan_stitch
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density 0.55 -skip_initial_place
+global_placement -timing_driven -density 0.60 -skip_initial_place
 
 # REPAIR
 # scan_en is held by case analysis in the functional constraints, so it gets its tree only by name.
@@ -35,7 +36,12 @@ set figures [dict create \
     hold_wns_ns [format %.3f [worst_slack -min -corner fast]]]
 
 # GLOBAL ROUTE
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+# Routes stay on the tracks, because detailed routing can use no others. The router writes its report
+# only where it finds congestion, so an empty report stands for none.
+set congestion_report $reports/congestion.rpt
+file delete $congestion_report
+global_route -allow_congestion -keep_to_tracks -congestion_report_file $congestion_report -verbose
+if {![file exists $congestion_report]} { close [open $congestion_report w] }
 
 # UTILIZATION
 # Standard-cell area over the core outside the macro footprints, with taps and fill left out.
