@@ -1,0 +1,112 @@
+# BACK-END STAGES
+# Clock tree, routing, the scripted ECO on the routed database, fill, GDS and the hand-off views.
+# Every stage script is run by $(PNR) through the pnr call of the tool layer.
+PYTHON_EXE ?= /opt/eda/bin/python3
+CELL_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(KIT)/gds/$(MACRO).gds
+LAYER_TECHNOLOGY := $(PLATFORM)/sky130hd.lyt
+VIEWS := $(BUILD)/views
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+lib_of = $(CELLS)/lib/sky130_fd_sc_hd__$(1).lib
+
+.PHONY: cts route eco finish gds views clocks final-picture signoff
+
+# CLOCK TREE
+# The tree and the functional repair come first, then hold in shift in a session of its own.
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+$(BUILD)/stamps/cts.md5: $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl flow/hold_shift.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(stamp)
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts.md5
+	@mkdir -p $(@D)
+	$(call pnr,flow/cts.tcl,$(@D)/cts.log)
+	$(call pnr,flow/hold_shift.tcl,$(@D)/hold_shift.log)
+	cat $(@D)/figures.txt $(@D)/figures_shift.txt
+
+# ROUTING
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/stamps/route.md5: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/route.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route.md5
+	@mkdir -p $(@D)
+	$(call pnr,flow/route.tcl,$(@D)/route.log)
+	grep -h "GRT-9038" $(@D)/route.log | tail -1
+	cat $(@D)/figures.txt
+
+# SCRIPTED ECO
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+$(BUILD)/stamps/eco.md5: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl FORCE
+	$(stamp)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/eco.md5
+	@mkdir -p $(@D)
+	$(call pnr,flow/eco.tcl,$(@D)/eco.log)
+
+# FILL AND FINAL DATABASE
+finish: $(BUILD)/final/$(DESIGN).def
+
+$(BUILD)/stamps/finish.md5: $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/finish.tcl FORCE
+	$(stamp)
+
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/stamps/finish.md5
+	@mkdir -p $(@D)
+	$(call pnr,flow/finish.tcl,$(@D)/finish.log)
+	cat $(@D)/figures.txt
+
+# MERGED GDS
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py $(MACRO_GDS)
+	DESIGN_TOP=$(DESIGN) FINAL_DEF=$< FINAL_GDS=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEF=$(MACRO_LEF) \
+	  CELL_GDS="$(CELL_GDS) $(MACRO_GDS)" LAYER_TECHNOLOGY=$(LAYER_TECHNOLOGY) \
+	  $(PYTHON_EXE) flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+
+final-picture: $(BUILD)/final/layout.png
+
+$(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN).def flow/final_picture.tcl
+	$(FLOW_ENV) $(VIEWER) flow/final_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The model SDC leaves out set_driving_cell, whose cell would come from whichever library is loaded.
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS)/model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).def $(VIEWS)/model.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_LIB=$(call lib_of,$*) VIEWS=$(VIEWS) FINAL_DEF=$< VIEW_SDC=$(VIEWS)/model.sdc $(FLOW_ENV) \
+	  $(PNR) -log $(VIEWS)/views_$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_tt_025C_1v80.lib
+
+# CLOCK SKEW, INSERTION AND SLEW
+# One session for each mode and corner, on the final layout. The slew limit binds at the typical corner.
+CLOCK_REPORTS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(BUILD)/final/clock_$(mode)_$(corner).rpt))
+
+clocks: $(CLOCK_REPORTS)
+	cat $^ | grep -v "CLOCK FAIL" | cut -c1-160
+	! grep -h "CLOCK FAIL" $^
+
+$(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).def flow/clock_report.tcl constraints/func.sdc constraints/shift.sdc
+	mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
+	slew=$$( [ $$corner = tt_025C_1v80 ] && echo 150 || echo 1500 ); \
+	CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LIB=$(CELLS)/lib/sky130_fd_sc_hd__$$corner.lib CLOCK_SLEW_PS=$$slew \
+	CLOCK_SDC=constraints/$$mode.sdc CLOCK_DEF=$< CLOCK_REPORT=$@ $(FLOW_ENV) \
+	  $(PNR) -log $(@:.rpt=.log) flow/clock_report.tcl > /dev/null 2>&1 || { cat $@ 2>/dev/null | grep "CLOCK FAIL" | head -20; tail -5 $(@:.rpt=.log); }
+	test -f $@
+
+# SIGN-OFF
+# Rebuilds every stage that is out of date, from synthesis to the GDS and the views, then runs the
+# project's own checks and the sign-off command. Its configuration reads the layout from build/flow.
+signoff:
+	$(if $(filter build/flow,$(BUILD)),,$(error make signoff reads build/flow, not $(BUILD)))
+	$(MAKE) gds views final-picture
+	$(MAKE) check equiv
+	$(MAKE) -k clocks
+	signoff run signoff/$(DESIGN).toml
