@@ -62,9 +62,9 @@
       "+test=cases +seed=4",
       "+test=errors +seed=5",
       "+test=apb +seed=6",
-      "+test=core_reset +seed=7",
+      "+test=core_reset +seed=7 +verilator+rand+reset+2",
       "+test=apb_reset +seed=8",
-      "+test=reset_min +seed=9"
+      "+test=reset_min +seed=9 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

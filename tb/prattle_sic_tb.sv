@@ -150,6 +150,7 @@ module prattle_sic_tb;
 
   // TRAFFIC CONTROL
   bit traffic_abort = 0;
+  bit hold_first_beat = 0;   // a set's first field pauses after beat 0 until the next set is committed
   int committed_set = -1;        // set whose configuration the APB side holds, -1 for reset values
 
   // SLOT PLAN
@@ -268,6 +269,13 @@ module prattle_sic_tb;
   endfunction
 
   // PORT MONITOR
+  // Macro pins are judged only after the reset has reached every flop, which a start from a random
+  // state takes up to one clock edge.
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b0)
+      reset_acted = 1;
+  end
+
   always @(posedge core_clk) begin
     logic [41:0] beat;
     bit          new_beat;
@@ -724,6 +732,11 @@ module prattle_sic_tb;
         chip_last = 0;
         source_bubble();
       end
+      if (accepted && beat == 1 && position == 0 && hold_first_beat && slot + 1 < plan_slots) begin
+        while (!slot_committed[slot + 1] && !traffic_abort)
+          @(posedge core_clk);
+        align_to_drive();
+      end
     end
     chip_valid = 0;
     chip_last = 0;
@@ -790,6 +803,12 @@ module prattle_sic_tb;
         break;
       if (plan_commit[slot])
         commit_set(plan_set[slot]);
+      if (plan_commit[slot] && hold_first_beat) begin
+        logic [31:0] value;
+        do
+          apb_read(REG_COMMIT, value);
+        while (value[0] !== 1'b0 && !traffic_abort);
+      end
       repeat (plan_extra_commits[slot])
         apb_write(REG_COMMIT, 32'h1);
       if (plan_apb_reset[slot] == 2) begin
@@ -874,6 +893,9 @@ module prattle_sic_tb;
 
   task automatic run_backpressure();
     load_case("mixed");
+    // The next set's configuration reaches the pending copy while a set's first field is stopped after
+    // its first beat, so only the copy taken at that first beat may serve the field.
+    hold_first_beat = 1;
     ready_percent = 20;
     stall_per_mille = 2;
     stall_shortest = 200;
@@ -1191,6 +1213,11 @@ module prattle_sic_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 12.82;
+    // Both resets fall just after power-up, so that their asynchronous assertion reaches every flop
+    // whatever state the design starts in.
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    #0.1;
     core_rst_n = 0;
     apb_rst_n = 0;
     random_seed(seed);

@@ -25,6 +25,7 @@ package sic_tb_pkg;
   longint edge_count = 0;        // rising edges of core_clk before now
   int     error_count = 0;
   bit     checks_armed = 0;      // set once the first reset has been released
+  bit     reset_acted = 0;       // set once the core reset has been low across a clock edge
 
   function automatic void fail(string message);
     error_count++;
@@ -250,7 +251,7 @@ package sic_tb_pkg;
   endfunction
 
   function automatic void sram_access(int id, bit write, logic [7:0] address, logic [31:0] data, logic [31:0] stored);
-    if (id < 0 || macro_kind[id] < 0)
+    if (id < 0 || macro_kind[id] < 0 || !reset_acted)
       return;
     if (macro_kind[id] == 1) begin
       int user;
