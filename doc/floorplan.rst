@@ -152,7 +152,12 @@ middle channel ``40k``, horizontal channels ``60k``, the pin strip staying at
 
 and the core is then ``1,640 + 200k`` um wide and ``1,439.34 + 120k`` um tall.
 The outline is fixed from the cell area measured at RTL freeze, rounded up to
-the placement site and row grid.
+the placement site and row grid. The placed netlist of run R04 holds
+470,012 um2 of cells, which gives 2,886,317 um2. We keep the 1,840 um width
+and take the extra height in the horizontal channels, which places the middle
+macro row so that the router's gcell rows on both its edges keep about three
+quarters of their tracks. The core is 1,840 x 1,572.16 um (2,892,774 um2,
+1.17:1, 47.69% utilization in R04).
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +213,10 @@ Other rules for the macros:
   tap cells.
 - The channel mouths round the central logic get soft placement blockages, so
   that the router keeps room where the traffic turns.
-- Each ``sic_bank_port`` is kept in its own pair channel by a placement
-  region. The track counts below rely on this.
+- The bank ports are not fenced. A placement region for each bank port's
+  registers, alone or with their logic, made global-route overflow worse in
+  every form tried (run R04), so the placer keeps each bank port near its
+  pair channel by wire length alone.
 
 Channel mouths
 --------------
