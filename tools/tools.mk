@@ -3,6 +3,7 @@ SYNTH := gatesyn
 PNR := laypnr -no_splash -threads $(THREADS) -exit
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 EQUIV := eqcheck
+ROUTER_OPTIONS := tools/router_options.tcl
 
 # SYNTHESIS
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth.md5
@@ -29,10 +30,10 @@ equiv: $(BUILD)/place/$(DESIGN).odb
 	  -o $(EQUIV_DIR)/in/ref.v $(SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	echo 'read_db $(BUILD)/place/$(DESIGN).odb; write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1} $(EQUIV_DIR)/in/net.v' > $(EQUIV_DIR)/write.tcl
 	$(FLOW_ENV) $(PNR) $(EQUIV_DIR)/write.tcl > $(EQUIV_DIR)/write.log 2>&1
-	sed -i '/scan_out/d' $(EQUIV_DIR)/in/net.v
+	python3 flow/remove_port.py $(EQUIV_DIR)/in/net.v scan_out
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(DESIGN)'" "verilog_design2_top: '$(DESIGN)'" \
-	  "liberty_files: ['$(SLOW_LIB)', '$(abspath $(MACRO_LIB))']" "mode: replace" "golden_x: free" "coarse_cells: true" \
+	  "liberty_files: ['$(SLOW_LIB)', '$(abspath $(MACRO_LIB))']" "registers: paired" "golden_x: free" "coarse_cells: true" \
 	  "clock: ['core_clk', 'apb_clk']" "control_rule: off" "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['$(abspath $(BUILD)/synth/stages)']" "budget_wall_s: 900" > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
