@@ -25,7 +25,7 @@ include tools/tools.mk
 include tools/bench.mk
 .DEFAULT_GOAL := all
 
-FLOW_ENV = DESIGN_TOP=$(DESIGN) BUILD=$(BUILD) PLATFORM=$(PLATFORM) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+FLOW_ENV = DESIGN_TOP=$(DESIGN) BUILD=$(BUILD) ROUTER_OPTIONS=$(ROUTER_OPTIONS) PLATFORM=$(PLATFORM) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   MACRO_LEF=$(MACRO_LEF) SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) \
   MACRO_LIB=$(MACRO_LIB) FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc
 
@@ -65,21 +65,21 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 grid: $(BUILD)/grid/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/stamps/floorplan.md5: $(BUILD)/synth/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/floorplan.md5: $(BUILD)/synth/$(DESIGN).v flow/setup.tcl $(ROUTER_OPTIONS) flow/floorplan.tcl flow/scan.tcl constraints/func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan.md5
 	@mkdir -p $(@D)
 	$(call pnr,flow/floorplan.tcl,$(@D)/floorplan.log)
 
-$(BUILD)/stamps/grid.md5: $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/pdn.tcl FORCE
+$(BUILD)/stamps/grid.md5: $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl $(ROUTER_OPTIONS) flow/pdn.tcl FORCE
 	$(stamp)
 
 $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/stamps/grid.md5
 	@mkdir -p $(@D)
 	$(call pnr,flow/pdn.tcl,$(@D)/grid.log)
 
-$(BUILD)/stamps/place.md5: $(BUILD)/grid/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/congestion_map.py \
+$(BUILD)/stamps/place.md5: $(BUILD)/grid/$(DESIGN).odb flow/setup.tcl $(ROUTER_OPTIONS) flow/place.tcl flow/scan.tcl flow/congestion_map.py \
   constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 
@@ -110,7 +110,11 @@ early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff-early
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff-ci
+	for name in $$(ls tests/cases/*.cfg.hex | xargs -n 1 basename | sed 's/\.cfg\.hex$$//'); do \
+	  python3 model/sic_model.py tests/cases/$$name || exit 1; \
+	done
+	python3 model/check_cancellation.py tests/cases/full
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) equiv check early
 

@@ -48,7 +48,7 @@ report_clock_skew -hold >> $reports/skew_before_repair.rpt
 # TIMING REPAIR
 # Setup is judged at the slow corner and hold at the fast one. Hold keeps 0.1 ns in hand against the
 # difference between placement wires and extracted ones.
-repair_design
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement

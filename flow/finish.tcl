@@ -11,7 +11,7 @@ check_placement -verbose
 
 # CHECKS
 check_antennas -verbose
-detailed_route -check_only -output_drc $reports/drc.rpt
+detailed_route {*}$::route_check_options -output_drc $reports/drc.rpt
 
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage final

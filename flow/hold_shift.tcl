@@ -8,11 +8,13 @@ set_wire_rc -clock -layer met3
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# SHIFT HOLD
-# The functional constraints hold scan_en at 0, so the shift paths from scan_in and along the chains get
-# their hold repair here, with the same margin as in functional operation.
+# SHIFT REPAIR
+# The functional constraints hold scan_en at 0, so its net is repaired for slew and load here, where it
+# switches, and the shift paths from scan_in and along the chains get their hold repair. The scan-in
+# paths lost 0.2 ns of hold between this estimate and the extracted wires, hence the wider margin.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1
+repair_design
+repair_timing -hold -hold_margin 0.3
 detailed_placement
 check_placement -verbose
 

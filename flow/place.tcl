@@ -19,9 +19,15 @@ scan_stitch
 global_placement -timing_driven -density 0.60 -skip_initial_place
 
 # REPAIR
-# scan_en is held by case analysis in the functional constraints, so it gets its tree only by name.
+# scan_en and test_mode are held by case analysis in the functional constraints, which would leave their
+# nets and ports unbuffered. The case analysis is lifted for the port buffers and the design repair and
+# then set again.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+set_case_analysis 0 $test_ports
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -40,7 +46,7 @@ set figures [dict create \
 # only where it finds congestion, so an empty report stands for none.
 set congestion_report $reports/congestion.rpt
 file delete $congestion_report
-global_route -allow_congestion -keep_to_tracks -congestion_report_file $congestion_report -verbose
+global_route -allow_congestion {*}$::global_route_track_options -congestion_report_file $congestion_report -verbose
 if {![file exists $congestion_report]} { close [open $congestion_report w] }
 
 # UTILIZATION

@@ -14,9 +14,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# The kit's extraction rules give about a fifth more wire capacitance than these estimates, so slew and
+# load are repaired with that much in hand, before the detailed route rather than in the ECO.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -25,6 +27,13 @@ global_route -end_incremental
 # ANTENNAS
 # The margin of 30% covers what the detailed route adds to each net's metal after this check.
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+
+# The diodes and antenna buffers load their nets again, so slew and load are repaired once more.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 25
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -11,6 +11,9 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(MACRO_LEF)
 
+# Options that belong to the installed router alone.
+source $::env(ROUTER_OPTIONS)
+
 set design $::env(DESIGN_TOP)
 set build $::env(BUILD)
 set macro_master sky130_sram_1kbyte_1rw1r_32x256_8
