@@ -1,0 +1,102 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at ss_100C_1v60 for
+setup and ff_n40C_1v95 for hold unless the row names the sign-off command,
+which times every mode and corner on its own extraction. Overflow is the
+global router's count on real tracks (R02 and R03: the router's default
+count). Area is placed standard-cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS, ns
+     - TNS, ns
+     - hold, ns
+     - overflow
+     - router violations
+     - cells
+     - area, um2
+     - record
+   * - R01
+     - synthesis, ``MF_MACS`` 3 to 6
+     - +0.17 (estimate, 3)
+     -
+     -
+     -
+     -
+     - 39,881 (3)
+     - 403,229 (3)
+     - ``r01_first_synthesis.rst``
+   * - R02
+     - global route, ``MF_MACS`` 4
+     - +0.130
+     - 0
+     - +0.003
+     - 2,796
+     -
+     - 44,513
+     - 479,849
+     - ``r02_first_placement.rst``
+   * - R03
+     - global route, ``MF_MACS`` 3
+     - +0.003
+     - 0
+     - -0.000
+     - 4,145
+     -
+     - 44,183
+     - 473,653
+     - ``r02_first_placement.rst``
+   * - R04
+     - global route, blockages and pins on mouths
+     - +0.663
+     - 0
+     - +0.027
+     - 1
+     -
+     - 43,496
+     - 470,012
+     - ``r04_congestion.rst``
+   * - R05
+     - routed trial on the R02 placement
+     - +1.420
+     - 0
+     - -0.082
+     - 1,400
+     - 0
+     -
+     -
+     - ``r06_first_route.rst``
+   * - R06
+     - GDS, sign-off timing
+     - +0.516
+     - 0
+     - -0.101 (shift)
+     - 1
+     - 0
+     -
+     -
+     - ``r06_first_route.rst``
+   * - R07
+     - ECO route, extraction refused
+     - -0.556 (global route)
+     - -11.989
+     - +0.138
+     - 1
+     - 29
+     -
+     -
+     - ``r06_first_route.rst``
+   * - R08
+     - GDS, sign-off timing
+     - -0.129
+     - -0.129
+     - -0.035 (shift)
+     - 1
+     - 0
+     -
+     -
+     - ``r06_first_route.rst``
