@@ -5,3 +5,4 @@ read_def $::env(BUILD)/final/$::env(DESIGN_TOP).def
 
 gui::set_display_controls "Instances/Physical/*" visible false
 save_image -width 1600 $::env(BUILD)/final/layout.png
+save_image -width 640 $::env(BUILD)/final/layout_small.png

@@ -138,14 +138,19 @@ module sic_decision
     end
   end
 
+  // The arriving beat takes the first free entry after the shift, which is
+  // decoded entry by entry so that every tool reads the same priority.
+  logic [$clog2(OUTPUT_QUEUE+1)-1:0] write_entry;
+
+  assign write_entry = queue_count - ($clog2(OUTPUT_QUEUE+1))'(from_queue);
+
   always_ff @(posedge clk) begin
-    if (from_queue) begin
-      for (int e = 0; e < OUTPUT_QUEUE - 1; e++) begin
+    for (int e = 0; e < OUTPUT_QUEUE; e++) begin
+      if (arrive && !bypass && 32'(write_entry) == e) begin
+        queue[e] <= incoming;
+      end else if (from_queue && e < OUTPUT_QUEUE - 1) begin
         queue[e] <= queue[e+1];
       end
-    end
-    if (arrive && !bypass) begin
-      queue[32'(queue_count) - (from_queue ? 1 : 0)] <= incoming;
     end
   end
 

@@ -60,3 +60,18 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers are bypassed and the resets are held inactive"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-addressed; the interface ignores the byte address bits"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has bits 31:24; the interface says unused bits ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave registers its response in the setup cycle from apb_psel and its own apb_pready, so every access completes in its first access cycle and the enable adds nothing"
