@@ -23,6 +23,7 @@ MACRO_LIB := $(KIT)/lib/$(MACRO)_TT_1p8V_25C.lib
 
 include tools/tools.mk
 include tools/bench.mk
+include tools/checks.mk
 .DEFAULT_GOAL := all
 
 FLOW_ENV = DESIGN_TOP=$(DESIGN) BUILD=$(BUILD) ROUTER_OPTIONS=$(ROUTER_OPTIONS) PLATFORM=$(PLATFORM) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
@@ -116,7 +117,7 @@ ci:
 	python3 model/check_cancellation.py tests/cases/full
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff-ci
 	$(MAKE) place
-	$(MAKE) equiv check early
+	$(MAKE) check early
 
 clean:
 	rm -rf $(BUILD)

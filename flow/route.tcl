@@ -14,12 +14,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# Slews on the sign-off extraction came out up to twice those of these estimates (R08), so slew and load
-# are repaired with half the limit in hand, and setup with 0.3 ns, before the detailed route rather than
-# in the ECO, where new cells crowd the channel mouths.
+# Slew and load are repaired with a quarter of the limit in hand, and setup with 0.3 ns, before the
+# detailed route rather than in the ECO, where new cells crowd the channel mouths. Half the limit in
+# hand added 2,137 buffers and the detailed route failed (R10).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 50 -cap_margin 50
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -32,7 +32,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 # The diodes and antenna buffers load their nets again, so slew and load are repaired once more.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 50 -cap_margin 50
+repair_design -slew_margin 25 -cap_margin 25
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -75,3 +75,25 @@ reason = "no register has bits 31:24; the interface says unused bits ignore writ
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave registers its response in the setup cycle from apb_psel and its own apb_pready, so every access completes in its first access cycle and the enable adds nothing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_ack", "u_apb.cfg_req", "u_apb.cfg_wanted", "u_apb.stat_ack", "u_apb.stat_req"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.sync_stage2"]
+reason = "the APB side sees the synchronized core reset through its own two-flop synchronizer, to answer COMMIT and STATUS with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_held"]
+to = ["u_apb.pending_cfg"]
+reason = "the configuration is held from request to acknowledge and taken only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.stat_held"]
+to = ["u_apb.status"]
+reason = "the status is held from request to acknowledge and taken only when the synchronized request rises"
