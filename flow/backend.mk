@@ -116,4 +116,5 @@ signoff:
 	$(MAKE) gds views final-picture
 	$(MAKE) check equiv
 	$(MAKE) -k clocks
+	$(MAKE) scan-shift scan-shift-fault xcheck xcheck-fault
 	signoff run signoff/$(DESIGN).toml
