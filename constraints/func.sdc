@@ -87,3 +87,9 @@ set_max_delay 12.82 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_cl
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 12.82 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# The scan chains pass into the APB domain, so scan_in reaches the scan pins of APB flops. Functional
+# mode holds scan_en at 0 and those pins capture nothing, while the core-clock bound above would leave
+# under a nanosecond after the port budget and the tree's latency. A bound of 20 ns keeps the path
+# timed without that conflict.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks apb_clk]

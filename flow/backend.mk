@@ -114,7 +114,7 @@ $(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).def flow/clock_report.tcl c
 signoff:
 	$(if $(filter build/flow,$(BUILD)),,$(error make signoff reads build/flow, not $(BUILD)))
 	$(MAKE) gds views final-picture
-	$(MAKE) check equiv
-	$(MAKE) -k clocks
-	$(MAKE) scan-shift scan-shift-fault xcheck xcheck-fault
-	signoff run signoff/$(DESIGN).toml
+	status=0; \
+	$(MAKE) -k check equiv clocks scan-shift scan-shift-fault xcheck xcheck-fault || status=1; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	exit $$status
