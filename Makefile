@@ -115,7 +115,7 @@ ci:
 	  python3 model/sic_model.py tests/cases/$$name || exit 1; \
 	done
 	python3 model/check_cancellation.py tests/cases/full
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) check early
 

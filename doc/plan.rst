@@ -365,3 +365,19 @@ stage of a synchronizer.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper
 ``sic_clock_gate``, with the test enable on ``scan_en``: one per signature
 buffer and antenna, per multiplier, and per unit that idles between fields.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The measured cell
+area of the placed netlist (469,482 um2 in run R11) over 48% utilization,
+plus the ten macros (1,907,126 um2), asks for a core of 2,885,212 um2. We
+keep the 1,840 um width of the macro grid and round the height up to
+1,572.16 um, so that the middle macro row sits on the router's gcell grid
+(PRATTLE-SIC floorplan and clocking). The core is 1,840 x 1,572.16 um
+(2,892,774 um2, aspect 1.17:1) and the die, with the pin margin, is
+1,860.24 x 1,593.92 um, a die area of 2,965,074 um2. Placed utilization is
+47.63%.
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, recorded in the run records.

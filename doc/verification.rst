@@ -86,7 +86,7 @@ the first passing bench. The loader's first-beat flag (``u_loader.beat[1]``
 stuck at 0 in ``beat == 0``) let a configuration that arrived at the second
 beat of a set's first field become active. The ``backpressure`` run now stops
 that field after its first beat until the next configuration is pending, and
-the mutant fails there. Three survivors remain, and we found no port-level
+the mutant fails there. Four survivors remain in the current draw, and we found no port-level
 test for them. These are reasoned, not proved:
 
 - ``u_sequencer.build_start`` without reset. A stale start after reset
@@ -95,6 +95,9 @@ test for them. These are reasoned, not proved:
 - ``u_apb.u_sync_core_reset.sync_stage2`` without reset. It differs only in
   the first two ``apb_clk`` cycles after an APB reset, when every access
   takes wait states.
+- ``u_sequencer.served[1]`` stuck at 0 at the input of its increment. The
+  count is incremented only from 0 and 1, where bit 1 is already 0, because
+  a set that has served two fields accepts no further field.
 - ``u_ranker.cand_valid`` stuck at 1. The extra comparisons rewrite order
   entries outside a sort, and every field starts with a new sort that
   clears the order first.
@@ -107,6 +110,10 @@ Not checked
 - The exact edge at which a field counts as served, and the lag of
   ``STATUS`` and ``STATE``.
 - The scan ports and ``test_mode`` in the testbench. Scan shift through the
-  chains is the subject of its own simulation, which is not written yet.
+  eight chains of the final netlist is simulated on its own (``make
+  scan-shift``, chains of 1,034 to 1,038 flops), and capture mode is not
+  simulated.
+- No control output is unknown after reset in a four-state simulation of
+  the RTL (``make xcheck``).
 - The testbench on the synthesized and final netlists is run only by the
   sign-off's gate-level check.

@@ -100,3 +100,43 @@ count). Area is placed standard-cell area without fill and taps.
      -
      -
      - ``r06_first_route.rst``
+   * - R09
+     - whole sign-off, SIGNOFF FAIL (5 checks)
+     - -0.535
+     - -0.535
+     - +0.110
+     - 0
+     - 0
+     - 56,180
+     - 584,451
+     - ``r09_first_signoff.rst``
+   * - R10
+     - detailed route failed (repair at half the slew limit)
+     - -0.403 (global route)
+     - -0.840
+     - -0.095
+     -
+     - 1,731
+     -
+     -
+     - ``r11_second_signoff.rst``
+   * - R11
+     - whole sign-off, SIGNOFF FAIL (slack, electrical)
+     - -0.980
+     - -3.413
+     - met
+     - 0
+     - 0
+     - 42,501 at placement
+     - 469,482 at placement
+     - ``r11_second_signoff.rst``
+   * - R12
+     - whole sign-off, SIGNOFF FAIL (electrical only)
+     - +0.453
+     - 0
+     - +0.180
+     - 0
+     - 0
+     - 42,501 at placement
+     - 596,250 (sign-off count)
+     - ``r11_second_signoff.rst``
