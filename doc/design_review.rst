@@ -127,7 +127,8 @@ output framing.
      - Registers are sent as one set on a write to ``COMMIT``. A committed set
        becomes active only at the first field of a new tap set, and after a
        core reset the APB side resends the last committed set.
-     - apb run, core_reset run
+     - apb run, core_reset run, backpressure run (each set's first field
+       stops after its first beat until the next set is pending)
    * - C2
      - A core reset between the two fields of a slot clears the tap set, so
        the sources' later fields pair with the wrong taps.
@@ -145,12 +146,13 @@ output framing.
        the ``core_clk`` pin to 50% +/- 2%. The constraints add 0.26 ns of
        setup uncertainty to every path from a falling to a rising edge of
        ``core_clk``.
-     - sign-off timing at the slow corner
+     - sign-off timing at the slow corner (R12, met)
    * - C4
      - A field with no enabled code sends no beat, so no beat carries
        ``sym_last``, the field is never served and the next field is never
        accepted.
      - serious
      - Such a field sends one empty beat with ``sym_index`` 31 and
-       ``sym_last``, and counts as served.
-     - codes run
+       ``sym_last``, and counts as served. The APB-reset case, whose reset
+       values have no code enabled, takes the same path.
+     - codes run (zero case), apb_reset run
