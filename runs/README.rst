@@ -125,7 +125,7 @@ count). Area is placed standard-cell area without fill and taps.
      - -0.980
      - -3.413
      - met
-     - 0
+     - 43 (0 at route)
      - 0
      - 42,501 at placement
      - 469,482 at placement
@@ -135,7 +135,7 @@ count). Area is placed standard-cell area without fill and taps.
      - +0.453
      - 0
      - +0.180
-     - 0
+     - 43 (0 at route)
      - 0
      - 42,501 at placement
      - 596,250 (sign-off count)

@@ -10,8 +10,8 @@ of the limit.
 
 R11 is the layout built from the frozen RTL (decoded output queue write) with
 the crossing and unread-input entries (commits ``c4fa35e`` and ``0234af1``):
-42,501 cells at placement, 47.63% utilization, global-route overflow 0 on
-tracks, 0 router violations after the route and both ECO passes. The whole
+42,501 cells at placement, 47.63% utilization, global-route overflow 43
+gcells on tracks at placement (R04 had 1) and 0 at the route stage, 0 router violations after the route and both ECO passes. The whole
 sign-off run (about 13 minutes) gave::
 
     SIGNOFF FAIL prattle_sic (not signed off): 27 passed; failed: slack, electrical;
