@@ -42,7 +42,7 @@ $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_TB) $(BENCH_RTL) tools/bench.mk
 	  --top-module $(BENCH_TOP) $(BENCH_DEFINES) -Mdir $(@D) \
 	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
-.PHONY: bench bench-poppy bench-macs
+.PHONY: bench bench-four-state bench-macs
 bench: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	$(call bench_run_all,$(BENCH_DIR)/verilator/V$(BENCH_TOP),$(BENCH_DIR)/verilator)
 
@@ -51,7 +51,7 @@ $(BENCH_DIR)/poppy/files.f: $(BENCH_TB) $(BENCH_RTL) tools/bench.mk
 	@mkdir -p $(@D)
 	@printf '%s\n' $(BENCH_DEFINES) --timescale 1ns/1ps $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $@
 
-bench-poppy: $(BENCH_DIR)/poppy/files.f
+bench-four-state: $(BENCH_DIR)/poppy/files.f
 	$(call bench_run_all,poppy sim --threads 4 --build-threads 4 --cache $(BENCH_DIR)/poppy/cache -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed 1,$(BENCH_DIR)/poppy)
 
 # MF_MACS SWEEP
