@@ -48,7 +48,7 @@ Runs
        start state
 
 The runs take about 9 s together in Verilator. ``make bench-macs`` repeats
-them at ``MF_MACS`` 3, 4, 5 and 6, and ``make bench-poppy`` in the
+them at ``MF_MACS`` 3, 4, 5 and 6, and ``make bench-four-state`` in the
 four-state simulator.
 
 .. list-table::
