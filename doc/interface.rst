@@ -181,7 +181,7 @@ Tap set. 512 words in the order user, antenna, tap, with ``tap_last`` on word
 loaded or detected, and either no set is valid or the valid set has served two
 fields. A set whose ``tap_last`` comes on word 511 becomes valid with zero
 fields served. If ``tap_last`` comes earlier, or is 0 on word 511, the set is
-invalid, the tap-error count increases by one, and words up to and including
+invalid, the tap-error count increases by one (up to 255), and words up to and including
 ``tap_last`` are taken and dropped. No set is valid after an error.
 
 A missing ``tap_last`` therefore swallows the words of the next set as
@@ -193,7 +193,7 @@ fewer than two fields, and no field is being detected. If ``chip_last`` comes
 early, the field ends at that beat. If it is 0 on beat 366, beats up to and
 including ``chip_last`` are taken and dropped (beat 366 is still written).
 Either way the field-error
-count increases by one, the field is not detected, one error beat is sent, and
+count increases by one (up to 255), the field is not detected, one error beat is sent, and
 the field counts as served.
 
 Soft symbols. Each pass sends 22 beats (``sym_index`` 0..21) of its code in
@@ -290,12 +290,18 @@ in its first access cycle except a commit that waits for an open transfer.
      - ``STATUS``
      - RO
      - 0
-     - fields served 15:0, field errors 23:16, tap errors 31:24 (all wrap)
+     - fields served 15:0 (wraps), field errors 23:16 and tap errors 31:24 (saturate at 255)
    * - 0x024
      - ``STATE``
      - RO
      - 0
      - bit 0 configuration wanted, bit 1 set valid, bits 3:2 fields served of the set, bit 4 field in detection
+
+The fields-served count wraps from 65,535 to 0, so firmware takes the
+difference between two reads. The field-error and tap-error counts stop at 255
+and hold there until a core reset clears them. An APB reset does not clear the
+counts, which live in the core. Release 1.0 wrapped all three counts, so on
+1.0 a burst of 256 errors read as 0 and one of 260 as 4.
 
 Unused bits read 0 and ignore writes. A write to ``ID``, ``STATUS`` or
 ``STATE`` completes without error and changes nothing. ``COMMIT`` bit 0 reads

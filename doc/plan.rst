@@ -345,6 +345,9 @@ is the last committed set.
 
 Status (field, tap-error and field-error counts, state flags) is copied back
 to the APB side by a second four-phase transfer that repeats continuously.
+The fields-served count is 16 bits and wraps. The two error counts are 8 bits
+and saturate: an error at 255 leaves the count at 255, and only a core reset
+clears it. Release 1.0 wrapped the error counts at 256.
 
 Supplies
 ~~~~~~~~

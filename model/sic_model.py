@@ -56,6 +56,37 @@ def sat_counted(value, bits, counter, name):
     return clipped
 
 
+# STATUS COUNTS
+# Fields served wraps at 16 bits. The error counts saturate at 255 from release 1.1;
+# release 1.0 wrapped them at 256, which saturate=False gives.
+class StatusCounts:
+    def __init__(self, saturate=True):
+        self.saturate = saturate
+        self.core_reset()
+
+    def core_reset(self):
+        self.fields = 0
+        self.field_errors = 0
+        self.tap_errors = 0
+
+    def _step(self, count):
+        if self.saturate:
+            return min(count + 1, 255)
+        return (count + 1) & 0xFF
+
+    def field_served(self, error=False):
+        self.fields = (self.fields + 1) & 0xFFFF
+        if error:
+            self.field_errors = self._step(self.field_errors)
+
+    def tap_set_ended(self, good=True):
+        if not good:
+            self.tap_errors = self._step(self.tap_errors)
+
+    def word(self):
+        return self.tap_errors << 24 | self.field_errors << 16 | self.fields
+
+
 # CONFIGURATION
 
 @dataclass
