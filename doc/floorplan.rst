@@ -421,9 +421,93 @@ of the half-cycle read path is clocked by the rising edge at its own pin,
 while the macro launches on the falling edge at ``clk0``, so every picosecond
 by which a macro's clock trails its capture flops comes straight off that
 path. For this reason the macro clock pins are sinks of the register tree,
-never of a separate macro tree, and the tree's skew is bounded at 0.15 ns
-(estimate). Each macro's ``clk0`` lies 29 um from its control corner, next to
-the bank port's capture flops, so macro and flops share a branch.
+never of a separate macro tree. Each macro's ``clk0`` lies 29 um from its
+control corner, next to the bank port's capture flops, so macro and flops can
+share a branch.
+
+The tree builder is given a skew bound of 0.15 ns (``flow/cts.tcl``). It meets
+the bound by its own wire model, which put the tree at 94 ps, but the bound
+does not hold on the timed layout. Timing repair, the routed and extracted
+wires, the clock gates and the leaf buffers of the ECO all come after it. The
+sign-off report of the release run (R27) gives these figures for ``core_clk``
+in ``func`` at ``ss_100C_1v60``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ns
+     - in the R27 report
+   * - insertion delay, mean over the 364 port registers
+     - 5.088
+     - ``clock_latency_ns``
+   * - global skew over the 8,019 flops of ``core_clk``
+     - 0.628
+     - ``clock_skew_ns``
+   * - largest offset of a port register from the mean
+     - 0.360
+     - item ``port_skew/func/ss_100C_1v60/core_clk`` of the clocks check
+
+The global skew is about four times the old 0.15 ns estimate. It does not
+enter the half-cycle read path, which sees only the offset of each macro's
+``clk0`` from the flops that capture its ``dout0``.
+``flow/clock_offsets.tcl`` (``make clock-offsets``) measures that offset in
+one session for each corner, with the sign-off's extraction rules. The offset
+is the latency of the falling edge at ``clk0`` less the latency of the rising
+edge at a capture flop, each taken midway between its early and late arrival.
+A positive offset comes straight off the path. On the release 1.0 layout
+(the final DEF of R18, equal to R19's), the range over each macro's capture
+flops is, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - capture flops
+     - ``ss_100C_1v60``
+     - ``tt_025C_1v80``
+     - ``ff_n40C_1v95``
+   * - ``u_res_a0_b0``, ``u_res_a0_b1``
+     - 32
+     - +0.000 to +0.011
+     - +0.018 to +0.024
+     - +0.026 to +0.030
+   * - ``u_res_a1_b0``, ``u_res_a1_b1``
+     - 32
+     - +0.132 to +0.144
+     - +0.093 to +0.101
+     - +0.072 to +0.077
+   * - ``u_res_a2_b0``, ``u_res_a2_b1``
+     - 32
+     - -0.031 to +0.002
+     - +0.001 to +0.026
+     - +0.022 to +0.039
+   * - ``u_res_a3_b0``, ``u_res_a3_b1``
+     - 32
+     - +0.048 to +0.082
+     - +0.046 to +0.058
+     - +0.041 to +0.047
+   * - ``u_chan_b0``
+     - 24
+     - -0.030 to +0.023
+     - +0.000 to +0.033
+     - +0.019 to +0.042
+   * - ``u_chan_b1``
+     - 24
+     - -0.120 to -0.066
+     - -0.053 to -0.019
+     - -0.007 to +0.015
+
+- The two macros of a residual bank share their capture flops through the
+  bank-select mux and differ by at most 1 ps.
+- The worst is the A1 bank, whose ``clk0`` trails its capture flops by
+  0.144 ns at the slow corner. That is inside the 0.15 ns that the half-cycle
+  read budget below sets aside.
+- The script reads the flops' insertion about 1.3% below the sign-off
+  (4.809 to 5.427 ns against 4.876 to 5.504 ns at ``ss_100C_1v60``) and the
+  global skew as 0.618 ns. If the gap scales with the arrival, as it does at
+  the earliest and the latest flop, it moves the offsets by about 2 ps
+  (estimate).
 
 Leaf clusters are left to the tree builder, which sizes them on met3's wire
 values. A leaf whose sinks lie far from its buffer is then wired on met1 and

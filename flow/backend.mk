@@ -102,8 +102,9 @@ SIGNOFF_OPTIONS ?=
 
 signoff:
 	$(if $(filter build/flow,$(BUILD)),,$(error make signoff reads build/flow, not $(BUILD)))
-	$(MAKE) gds views final-picture
+	$(MAKE) gds views final-picture feed-points
 	status=0; \
-	$(MAKE) -k check equiv clocks scan-shift scan-shift-fault xcheck xcheck-fault views-check views-check-fault macro-slots macro-slots-fault || status=1; \
+	$(MAKE) -k check equiv clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault xcheck xcheck-fault \
+	  views-check views-check-fault macro-slots macro-slots-fault || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status

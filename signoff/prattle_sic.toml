@@ -1,4 +1,4 @@
-include = "signoff/prattle_sic.limits.toml"
+include = ["signoff/prattle_sic.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -37,6 +37,10 @@ lef = "build/flow/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 gds = "build/flow/kit/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 lib = { typical = "build/flow/kit/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[rebuilt]]
+committed = "signoff/feed_points.toml"
+built = "build/flow/final/feed_points.toml"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
