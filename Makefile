@@ -132,3 +132,4 @@ clean:
 include flow/backend.mk
 include flow/views.mk
 include flow/integration.mk
+include eco/eco.mk

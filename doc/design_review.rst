@@ -5,7 +5,7 @@ Each row is a fault that was shown on a concrete case against the plan, with
 its severity, what the specification now does about it, and the test or run
 that must show the fix. Rows R1 to R11 came from the review of the first plan,
 and rows C1 to C4 from later changes to configuration, resets, clocking and
-output framing.
+output framing. Rows E1 on came from the error-count change of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +156,64 @@ output framing.
        ``sym_last``, and counts as served. The APB-reset case, whose reset
        values have no code enabled, takes the same path.
      - codes run (zero case), apb_reset run
+   * - E1
+     - A saturation limit set one short stops a count at 254 and loses the
+       255th error. Release 1.0 counts to 255 correctly, so this fault can
+       only come with the change.
+     - minor
+     - Each error count rises only while it is below 255, so the 255th
+       error reads 255.
+     - ``saturate`` run (STATUS after 254 and after 255 errors of each kind)
+   * - E2
+     - Release 1.0 wraps both error counts at 256. With 255 tap errors
+       counted, the 256th field error makes STATUS read 0xFF00_0100, and 260
+       errors of each kind read 0x0404_0104, so a long burst of errors looks
+       like a few.
+     - serious
+     - An error at 255 leaves the count at 255 until a core reset.
+     - ``saturate`` run (STATUS after error 256 of each kind and after 260),
+       which fails on the 1.0 RTL
+   * - E3
+     - Both counts must leave 255 on a core reset and count again from 0.
+       A saturated state kept apart from the count, and not cleared by the
+       reset, would read 255 after it or stop the next count early. Release
+       1.0 clears both counts and passes.
+     - minor
+     - A core reset clears both counts to 0, and the next errors count from
+       there.
+     - ``saturate`` run (core reset of minimum length with both counts at
+       255, STATUS 0 after it, then three field errors and one tap error
+       read as 3 and 1)
+   * - E4
+     - The counts live in the core. After an APB reset alone the APB side
+       reads the reset value of STATUS until the next status transfer
+       arrives, which firmware can take for cleared counts. Release 1.0
+       behaves the same and passes.
+     - minor
+     - An APB reset does not clear the counts, and STATUS shows them again
+       within the status lag of 24 ``apb_clk`` cycles. Firmware reads the
+       counts after that lag.
+     - ``saturate`` run (APB reset alone with both counts at 255, STATUS
+       read after the lag). A read inside the lag is not checked.
+   * - E5
+     - On 1.0 a reader that polls STATUS while the 256th field error is
+       counted sees the field-error count fall from 255 to 0 (0xFFFF_00FF,
+       then 0xFF00_0100).
+     - serious
+     - The count saturates in the core before the status crossing, which
+       carries the whole status word as one held copy, so every read shows
+       a value that the core held.
+     - ``saturate`` run (STATUS read back to back through every burst of
+       errors and for 30 ``apb_clk`` cycles after it; no count may fall or
+       pass the errors seen at the ports)
+   * - E6
+     - Saturating all three counts would stop fields served at 65,535 and
+       break the difference that firmware takes between two reads. An error
+       field must also still count as served. Release 1.0 passes both.
+     - minor
+     - Only the error counts saturate. Fields served stays 16 bits, wraps
+       from 65,535 to 0, and counts every error field.
+     - ``saturate`` run checks fields served exactly at each step, up to
+       260 error fields. The wrap itself is not covered, because it needs
+       65,536 fields, about 17 million cycles or three and a half minutes in
+       Verilator.
