@@ -1,0 +1,2 @@
+u_sequencer.stat_field_err[*]
+u_sequencer.stat_tap_err[*]
