@@ -10,7 +10,7 @@ ECO_BENCH_TB = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(BENCH_TB))
 ECO_START := $(BUILD)/final/$(DESIGN).odb
 
 .PHONY: eco-sources eco-bench eco-bench-fault eco-synth eco-logic eco-spares eco-route eco-repair eco-final eco-gds \
-  eco-locality eco-locality-fault eco-views eco-check eco-equiv eco-checks eco-signoff
+  eco-locality eco-locality-fault eco-views eco-check eco-equiv eco-checks eco-tables eco-signoff
 
 # PATCHED COPY
 # The copy is rebuilt aside and moved in whole. Its files are rewritten only when their content
@@ -180,7 +180,7 @@ ECO_SUBMAKE = $(MAKE) BUILD=$(ECO_BUILD) $(ECO_OLD) SOURCES="$(ECO_SOURCES)" CHE
   PLACED_DEF=$(ECO_BUILD)/final/$(DESIGN).def
 
 eco-views: $(ECO_BUILD)/final/$(DESIGN).gds
-	$(ECO_SUBMAKE) views feed-points
+	$(ECO_SUBMAKE) views feed-points final-picture
 
 eco-check: $(ECO_BUILD)/final/$(DESIGN).odb
 	CHECK_DB=$(ECO_BUILD)/final/$(DESIGN).odb $(FLOW_ENV) $(PNR) -log $(ECO_BUILD)/check_floorplan_scan.log flow/checks/floorplan_scan.tcl \
@@ -198,7 +198,9 @@ eco-checks: eco-views
 	  views-check views-check-fault macro-slots macro-slots-fault || status=1; \
 	exit $$status
 
-eco-signoff: eco-gds $(ECO_TABLES)
+eco-tables: $(ECO_TABLES)
+
+eco-signoff: eco-gds eco-views eco-tables
 	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_OPTIONS)
 
 eco-logic: $(ECO_BUILD)/logic/$(DESIGN).odb

@@ -94,17 +94,21 @@ $(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).def flow/clock_report.tcl c
 	test -f $@
 
 # SIGN-OFF
-# Rebuilds every stage that is out of date, from synthesis to the GDS and the views, then runs the
-# project's own checks and the sign-off command. Its configuration reads the layout from build/flow.
+# Rebuilds every stage that is out of date, from synthesis to the GDS and the views, first of release
+# 1.0 and then of the release 1.1 ECO on its database, runs the project's own checks on both layouts
+# and the sign-off command on both configurations. The hand-off views of 1.1 are in build/eco11/views.
 # SIGNOFF_OPTIONS passes options to the sign-off command, such as --record after a change that moves
-# the recorded figures, or --release.
+# the recorded figures.
 SIGNOFF_OPTIONS ?=
 
 signoff:
 	$(if $(filter build/flow,$(BUILD)),,$(error make signoff reads build/flow, not $(BUILD)))
 	$(MAKE) gds views final-picture feed-points
+	$(MAKE) eco-gds eco-views eco-tables
 	status=0; \
 	$(MAKE) -k check equiv clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault xcheck xcheck-fault \
 	  views-check views-check-fault macro-slots macro-slots-fault || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
