@@ -5,7 +5,8 @@ Each row is a fault that was shown on a concrete case against the plan, with
 its severity, what the specification now does about it, and the test or run
 that must show the fix. Rows R1 to R11 came from the review of the first plan,
 and rows C1 to C4 from later changes to configuration, resets, clocking and
-output framing. Rows E1 on came from the error-count change of release 1.1.
+output framing. Rows E1 on came from release 1.1, which changes the error
+counts.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +218,28 @@ output framing. Rows E1 on came from the error-count change of release 1.1.
        260 error fields. The wrap itself is not covered, because it needs
        65,536 fields, about 17 million cycles or three and a half minutes in
        Verilator.
+   * - E7
+     - The testbench asserts both resets at the start of the run, before any
+       clock edge. From a random start state in which a reset synchronizer's
+       output already reads 0, the flops behind it see no falling reset edge,
+       and those behind a stopped clock gate (the signature builder's
+       ``chan_rd_en``) are never reset in simulation, although silicon resets
+       them by level. Both channel macros are then written on every tap
+       word. The sign-off's mutant baseline on the 1.1 copy failed the
+       core_reset and reset_min runs this way, and the 1.0 testbench, built
+       the same way, fails both at simulator seeds 4, 5, 7, 10 and 11 of 1
+       to 12.
+     - serious
+     - In the 1.1 testbench only, ``start_up`` holds both resets for a core
+       cycle, then releases each for the two edges that its synchronizer
+       needs and asserts it again 1 ns later, before the logic behind it is
+       clocked. A longer release runs that logic from an unknown state, and
+       RTL assertions then fail in four-state simulation. The 1.0 testbench
+       is frozen and keeps the fault. The apb run releases the resets
+       itself and is run only from the simulator's default start state.
+       Started from a random state it fails the same way (seeds 1 and 8 of
+       1 to 12).
+     - core_reset and reset_min runs from a random start state, built as
+       the sign-off's mutant bench, pass at simulator seeds 1 to 40, where
+       the 1.1 testbench without the change fails both at seeds 1 and 8.
+       All ten runs also pass from X in four-state simulation.

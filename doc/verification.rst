@@ -168,6 +168,52 @@ read past the end is never taken in use. We list it as a
 weakness of the RTL: nothing but that reasoning excludes it, and no
 assertion checks the index.
 
+Release 1.1
+-----------
+
+Release 1.1 makes the field-error and tap-error counts saturate at 255. Its
+testbench change is ``eco/tb.patch``, which make applies with the RTL patch
+to a copy under ``build/eco11/src`` (``make eco-bench``). The patch adds one
+run, and it changes how every run leaves its first reset (review table, E7):
+``start_up`` releases each reset for the two edges that its synchronizer
+needs and asserts it again, so that the flops behind a stopped clock gate
+see a falling reset edge in simulation. The 1.0 testbench keeps its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives and checks
+   * - ``saturate``
+     - one-word tap sets (``tap_last`` early) and error fields of 1 to 4
+       beats (``chip_last`` early) until both counts pass 255; STATUS exactly
+       after 254, 255, 256 and 260 errors of each kind, with fields served
+       counting every error field; STATUS read back to back during each
+       burst and for 30 ``apb_clk`` cycles after it, where no count may fall
+       or run ahead of the ports; the counts kept across an APB reset alone
+       and cleared by a core reset of minimum length; counting again from 0
+       after it
+
+The ten runs take about 8 s together in Verilator. On the 1.0 RTL the
+saturate run fails alone (``make eco-bench-fault``, and the fault
+``wrapping_counts`` of the 1.1 sign-off configuration), with STATUS reading
+``ff000100`` after field error 256 where ``ffff0100`` is due. Three changed
+copies of the patched RTL were also caught: counts left by a core reset,
+counts stopping at 254 and tap errors counting by two.
+
+``make eco-equiv`` runs the two-step proof above on the patched RTL, its
+synthesis and the routed ECO netlist before fill. ``make eco-locality``
+checks that every net whose wires the ECO changed passes within 150 um of a
+cell that it added or removed, and its fault target moves one wire of
+``apb_pwrite``, 410 um from any such cell, and must see the check fail.
+
+Not checked in the saturate run:
+
+- The 16-bit wrap of fields served, which needs 65,536 fields (about 3.5
+  minutes in Verilator).
+- A STATUS read inside the 24-cycle lag after an APB reset.
+- A torn status word whose counts still rise.
+
 Not checked
 -----------
 

@@ -15,7 +15,29 @@
    endtask
  
    // READ ID IN THE FIRST CYCLE AFTER A RESET
-@@ -696,14 +697,14 @@
+@@ -605,8 +606,21 @@
+ 
+   // RELEASE FROM RESET
+   task automatic start_up();
++    // After a cycle in reset, each synchronizer output is raised and pulled low again before the logic
++    // behind it is clocked, because the simulator applies an asynchronous reset only at its falling edge
++    // or at a clock edge, and a synchronizer output that starts low would leave the flops behind a stopped
++    // clock gate unreset.
+     core_rst_n = 0;
+     apb_rst_n = 0;
++    #(core_period);
++    core_rst_n = 1;
++    repeat (2) @(posedge core_clk);
++    #1;
++    core_rst_n = 0;
++    apb_rst_n = 1;
++    repeat (2) @(posedge apb_clk);
++    #1;
++    apb_rst_n = 0;
+     #(6 * core_period + real'(random_range(0, 40000)) / 1000.0);
+     core_rst_n = 1;
+     #(real'(random_range(0, 40000)) / 1000.0 + 160.0);
+@@ -696,14 +710,14 @@
      end
    endtask
  
@@ -32,7 +54,7 @@
        beats = last_at + 1;
      end else if (mode == LATE) begin
        beats = CHIPS + random_range(1, 4);
-@@ -1205,6 +1206,103 @@
+@@ -1205,6 +1219,103 @@
      check_status(2, 0, 0, 32'h0000_000A);
    endtask
  
@@ -136,7 +158,7 @@
    // MAIN
    initial begin
      if (!$value$plusargs("test=%s", test))
-@@ -1269,6 +1367,10 @@
+@@ -1269,6 +1380,10 @@
          edge_limit = 150000;
          run_reset_min();
        end
