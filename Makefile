@@ -126,6 +126,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) check early equiv equiv-fault mutant-proofs mutant-proofs-fault
+	$(MAKE) ci-eco
 
 clean:
 	rm -rf $(BUILD)

@@ -9,7 +9,7 @@ ECO_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SOURCES))
 ECO_BENCH_TB = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(BENCH_TB))
 ECO_START := $(BUILD)/final/$(DESIGN).odb
 
-.PHONY: eco-sources eco-bench eco-bench-fault eco-synth eco-logic eco-spares eco-route eco-repair eco-final eco-gds \
+.PHONY: ci-eco eco-sources eco-bench eco-bench-fault eco-synth eco-logic eco-spares eco-route eco-repair eco-final eco-gds \
   eco-locality eco-locality-fault eco-views eco-check eco-equiv eco-checks eco-tables eco-signoff
 
 # PATCHED COPY
@@ -55,6 +55,13 @@ eco-bench-fault: eco-sources
 	else \
 	  echo "eco-bench-fault: FAIL, the saturate run did not fail alone on the 1.0 RTL"; exit 1; \
 	fi
+
+# CI
+# The ECO configuration's lock, design and bench checks on the patched copy, so that a change to the
+# patches is tested on every landing, and the saturate run's failure on the 1.0 RTL.
+ci-eco: eco-sources
+	signoff run signoff/$(DESIGN)-eco.toml --only lock,design,bench --out build/signoff-ci-eco
+	$(MAKE) eco-bench-fault
 
 # The stage rules below are left out of the sub-make that synthesizes into $(ECO_BUILD), where the
 # 1.0 stage rules already name the same files.
