@@ -10,7 +10,7 @@ ECO_BENCH_TB = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(BENCH_TB))
 ECO_START := $(BUILD)/final/$(DESIGN).odb
 
 .PHONY: ci-eco eco-sources eco-bench eco-bench-fault eco-synth eco-logic eco-spares eco-route eco-repair eco-final eco-gds \
-  eco-locality eco-locality-fault eco-views eco-check eco-equiv eco-checks eco-tables eco-signoff
+  eco-locality eco-locality-fault eco-views eco-equiv eco-checks eco-tables eco-signoff
 
 # PATCHED COPY
 # The copy is rebuilt aside and moved in whole. Its files are rewritten only when their content
@@ -180,19 +180,16 @@ eco-locality-fault: $(ECO_BUILD)/final/$(DESIGN).def eco/locality.py
 	fi
 
 # OWN CHECKS ON THE ECO LAYOUT
-# The 1.0 checks run on the ECO layout in a sub-make whose build folder is the ECO's. Its final
-# database is marked as old there, so that the 1.0 stage rules never start in that folder.
+# The 1.0 checks of the final layout run on the ECO layout in a sub-make whose build folder is the
+# ECO's. Its final database is marked as old there, so that the 1.0 stage rules never start in that
+# folder. The floorplan and scan check judges the placement stage, which the ECO keeps from 1.0.
+# The spare scan flops stand on no chain.
 ECO_OLD := $(foreach file,def odb gds,-o $(ECO_BUILD)/final/$(DESIGN).$(file))
 ECO_SUBMAKE = $(MAKE) BUILD=$(ECO_BUILD) $(ECO_OLD) SOURCES="$(ECO_SOURCES)" CHECKS_DIR=$(ECO_BUILD)/checks \
-  PLACED_DEF=$(ECO_BUILD)/final/$(DESIGN).def
+  PLACED_DEF=$(ECO_BUILD)/final/$(DESIGN).def SCAN_UNCHAINED=spare_
 
 eco-views: $(ECO_BUILD)/final/$(DESIGN).gds
 	$(ECO_SUBMAKE) views feed-points final-picture
-
-eco-check: $(ECO_BUILD)/final/$(DESIGN).odb
-	CHECK_DB=$(ECO_BUILD)/final/$(DESIGN).odb $(FLOW_ENV) $(PNR) -log $(ECO_BUILD)/check_floorplan_scan.log flow/checks/floorplan_scan.tcl \
-	  > /dev/null 2>&1 || { grep FAIL $(ECO_BUILD)/check_floorplan_scan.log | head -20; exit 1; }
-	grep -h "utilization\|chain\|floorplan and scan" $(ECO_BUILD)/check_floorplan_scan.log
 
 eco-equiv: $(ECO_BUILD)/repair_shift/$(DESIGN).odb eco-synth
 	$(MAKE) equiv EQUIV_ODB=$(ECO_BUILD)/repair_shift/$(DESIGN).odb EQUIV_SYNTH=$(ECO_BUILD)/synth EQUIV_DIR=$(ECO_BUILD)/equiv \
@@ -200,7 +197,7 @@ eco-equiv: $(ECO_BUILD)/repair_shift/$(DESIGN).odb eco-synth
 
 eco-checks: eco-views
 	status=0; \
-	$(MAKE) -k eco-bench eco-bench-fault eco-locality eco-locality-fault eco-check eco-equiv || status=1; \
+	$(MAKE) -k eco-bench eco-bench-fault eco-locality eco-locality-fault eco-equiv || status=1; \
 	$(ECO_SUBMAKE) -k clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault xcheck xcheck-fault \
 	  views-check views-check-fault macro-slots macro-slots-fault || status=1; \
 	exit $$status

@@ -104,14 +104,24 @@ def main():
     parser.add_argument("--args", required=True, help="file for the simulator arguments")
     parser.add_argument("--break", dest="broken", nargs=2, metavar=("CHAIN", "NETLIST"),
                         help="write a copy with one flop cut out of CHAIN")
+    parser.add_argument("--unchained", metavar="PREFIX",
+                        help="scan flops whose names start so are spares, and must be on no chain")
     options = parser.parse_args()
 
     text, cells = read_netlist(options.netlist)
     chains = trace(cells)
-    scan_flops = sum(1 for cell in cells if "SCD" in cell["pins"] and "GCLK" not in cell["pins"])
+    flops_of_scan = [cell for cell in cells if "SCD" in cell["pins"] and "GCLK" not in cell["pins"]]
+    spares = {cell["name"] for cell in flops_of_scan
+              if options.unchained and cell["name"].lstrip("\\").startswith(options.unchained)}
+    scan_flops = len(flops_of_scan) - len(spares)
     stitched = sum(len(flops) for flops in chains)
     for chain, flops in enumerate(chains):
         print(f"chain {chain}: {len(flops)} flops")
+    if spares:
+        on_chains = spares & {flop if isinstance(flop, str) else flop["name"] for flops in chains for flop in flops}
+        print(f"{len(spares)} spare scan flops ({options.unchained}*) left out, {len(on_chains)} of them on a chain")
+        if on_chains:
+            sys.exit("a spare scan flop is on a chain")
     print(f"{stitched} of {scan_flops} scan flops on the chains")
     if stitched != scan_flops:
         sys.exit("some scan flops are on no chain")
