@@ -24,9 +24,10 @@ $(SCAN_DIR)/good/$(DESIGN).v: $(SCAN_DIR)/final.md5
 	test -s $@
 
 # CHAIN TRACE AND BROKEN COPY
+# SCAN_UNCHAINED names the prefix of spare scan flops, which stand on no chain.
 $(SCAN_DIR)/lengths.args $(SCAN_DIR)/broken/$(DESIGN).v &: $(SCAN_DIR)/good/$(DESIGN).v tests/scan/chains.py
 	@mkdir -p $(SCAN_DIR)/broken
-	python3 tests/scan/chains.py $< --args $(SCAN_DIR)/lengths.args \
+	python3 tests/scan/chains.py $< --args $(SCAN_DIR)/lengths.args $(if $(SCAN_UNCHAINED),--unchained $(SCAN_UNCHAINED)) \
 	  --break $(SCAN_FAULT_CHAIN) $(SCAN_DIR)/broken/$(DESIGN).v > $(SCAN_DIR)/chains.log 2>&1 \
 	  || { cat $(SCAN_DIR)/chains.log; exit 1; }
 	cat $(SCAN_DIR)/chains.log
