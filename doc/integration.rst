@@ -142,13 +142,14 @@ and the chip together. We split it evenly:
      - 1.5%
      - 27
 
-The sign-off's IR check feeds each net over its block pins on the highest
-layer, which here is the whole length of every met5 strap. It takes the power
-of the final netlist on the testbench's workload run at ``tt_025C_1v80``, with
-6 mW added to each macro's Liberty power (7.5 mW a macro, 121.2 mW in all).
-That feed is ideal and gives only 0.166 mV (run R19). ``make ir-feed``
-estimates the drop with the same power and two feeds that a chip top can
-build, on the final layout (run R26; R25 gave the same on the R11 layout):
+The sign-off's IR check feeds each net at the points that the chip can
+build: both ends of every met5 strap, 116 points a net, which
+``flow/feed_points.py`` takes from the final layout's straps into
+``signoff/feed_points.toml``. It takes the power of the final netlist on the
+testbench's workload run at ``tt_025C_1v80``, with 6 mW added to each macro's
+Liberty power (7.5 mW a macro, 121.2 mW in all). The sign-off's figure is the
+drop that these notes promise, provided the chip joins every strap at both
+ends. ``make ir-feed`` estimates the drop for other feeds:
 
 .. list-table::
    :header-rows: 1
@@ -158,31 +159,36 @@ build, on the final layout (run R26; R25 gave the same on the R11 layout):
      - VSS
      - worst drop at
      - run
-   * - every strap over its whole length (sign-off)
-     - 0.166 mV (0.009%)
-     -
-     -
-     - R19
-   * - both ends of every strap (west and east edges)
+   * - both ends of every strap (sign-off, 1.0 and 1.1 layouts)
+     - 8.19 mV (0.455%)
+     - 7.86 mV (0.436%)
+     - ``u_res_a0_b1``, beside the middle channel
+     - R30, R29
+   * - both ends of every strap (own estimate)
      - 9.25 mV (0.51%)
      - 8.44 mV (0.47%)
-     - ``u_res_a0_b1``, beside the middle channel
+     - ``u_res_a0_b1``
      - R26
-   * - both ends of the north and south edge straps only
+   * - both ends of the north and south edge straps only (own estimate)
      - 69.90 mV (3.88%)
      - 63.00 mV (3.50%)
      - ``u_chan_b1``, east end of the middle row
      - R26
+   * - every strap over its whole length (sign-off until R27)
+     - 0.166 mV (0.009%)
+     -
+     -
+     - R19
 
-- Joined at the west and east ends of every strap, the block uses about a
-  third of its 27 mV share (estimate).
+- Joined at the west and east ends of every strap, the block uses under a
+  third of its 27 mV share.
 - Fed from the north and south edges alone, the block is over the whole 3%
   limit by itself, because the straps run west to east and the current must
   climb the few full-height met4 straps in the vertical channels. The chip
   must not feed the block this way.
-- On the R11 layout, OpenROAD's own solver gave 8.25 mV and 51.0 mV on VDD
-  for the same two feeds. We quote the router's higher figures. The run
-  record gives the detail (R25).
+- The own estimate reads 11% above the sign-off on the same points. The
+  estimate uses the router's solver and the sign-off OpenROAD's, which gave
+  8.25 mV on the R11 layout (R25, R30).
 
 Every figure rests on the macros' typical-only Liberty and the
 specification's 6 mW a macro, so all of them are estimates. When the chip
@@ -220,8 +226,11 @@ late falling edge and nothing more.
 The port budgets count from the mean clock arrival at the block's port
 registers. The chip must therefore clock each neighbour's registers that
 much later than the block's clock pin. The sign-off's clock check on the
-final layout (run R19) measured these insertion delays, with the largest
-offset of any port register from the mean:
+release 1.1 layout (run R29) measured these insertion delays, with the
+largest offset of any port register from the mean. On release 1.0 (R19)
+``core_clk`` arrived 17 ps later at ``ss_100C_1v60`` and 7 to 10 ps later at
+the other corners, ``apb_clk`` 1 to 2 ps earlier, with the same offsets to
+within 2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -231,17 +240,17 @@ offset of any port register from the mean:
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``core_clk``, ``func`` (364 port registers)
-     - 5.088 ns, 0.360 ns
-     - 2.806 ns, 0.213 ns
-     - 1.852 ns, 0.136 ns
+     - 5.071 ns, 0.359 ns
+     - 2.796 ns, 0.213 ns
+     - 1.845 ns, 0.136 ns
    * - ``apb_clk``, ``func`` (222 port registers)
-     - 2.469 ns, 0.098 ns
-     - 1.385 ns, 0.056 ns
-     - 0.917 ns, 0.032 ns
+     - 2.471 ns, 0.099 ns
+     - 1.386 ns, 0.056 ns
+     - 0.918 ns, 0.033 ns
    * - ``core_clk``, ``shift`` (588 port registers)
-     - 5.086 ns, 0.361 ns
-     - 2.806 ns, 0.213 ns
-     - 1.853 ns, 0.136 ns
+     - 5.069 ns, 0.361 ns
+     - 2.796 ns, 0.213 ns
+     - 1.845 ns, 0.136 ns
 
 ``apb_clk`` is asynchronous to ``core_clk``. Every crossing inside the block
 goes through a two-flop synchronizer or a four-phase handshake, so the chip
@@ -359,6 +368,39 @@ No port path passes through an SRAM arc or ends at a macro pin, so no port
 arc rests on the SRAM's typical-only view. The minimum period in the models
 is set by a path between flops. The macro paths that the models also cover
 are timed on the typical view with the derate and are estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour at the registers: the field-error and
+tap-error counts of ``STATUS`` stop at 255 until a core reset, where 1.0
+wrapped them (PRATTLE-SIC interface, Registers). Firmware that took the
+difference of two error-count reads must read them as saturating counts. The
+fields-served count still wraps.
+
+The change was made as an ECO on the 1.0 database. The sign-off's frozen
+check shows ports, pins, pin order, outline and the place of every 1.0 cell
+unchanged, so the chip's floorplan and the pins and outline of the
+instances' abstracts stand. The hand-off views of 1.1 come from the ECO
+layout (``build/eco11/views``).
+
+Spare cells
+-----------
+
+Release 1.1 holds 260 spare cells for later metal-only changes, in 20 groups
+of 13 spread by logic density: two inverters, two nand2, two nor2, one
+xnor2, one mux2, one a21oi and one o21ai at drive 2, one ``sdfxtp_1`` and
+one ``sdfrtp_1``, and a ``conb_1`` whose low output ties every input of the
+group (the reset flop's ``RESET_B`` to its high output). Their outputs are
+open. Every spare and tie net is dont_touch in the database, so a metal-only
+change must lift that mark on what it rewires. ``doc/spare_cells.rst`` gives
+each cell's name, kind and place, generated by ``eco/spare_table.py`` from
+``eco/spare_cells.csv``, the table that the spares stage writes.
+
+On the 1.0 placement a group lies within 180 um of 90% of the placed cells
+(at most 537 um, at the east end of the lower pair channel). The spare flops' clock pins are tied
+low, so they add no clock load, and a fix that uses one must connect its
+clock to a leaf of the tree.
 
 Status
 ------
