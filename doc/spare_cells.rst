@@ -327,4 +327,4 @@ group  cell                       master    x (um)    y (um)    orientation  tie
        ``spare_19_xnor2_0``       xnor2_2   481.620   1433.440  MX           ``spare_19_low``
 =====  =========================  ========  ========  ========  ===========  ==================================
 
-This page is generated from ``build/eco11/final/spare_cells.csv`` by ``eco/spare_table.py``.
+This page is generated from ``eco/spare_cells.csv`` by ``eco/spare_table.py``.
