@@ -290,3 +290,43 @@ count). Area is placed standard-cell area without fill and taps.
      - 57,828 with tree and repair
      - 592,766 (sign-off count)
      - ``r27_release.rst``
+   * - R28
+     - release 1.1 ECO on the 1.0 database, cone transfer to GDS (own extraction)
+     - +0.700
+     - 0
+     - +0.176
+     - 3 edges over adjusted capacity, all with free tracks
+     - 0
+     - 325 added, 36 removed, 0 moved
+     -
+     - ``r28_eco_first_build.rst``
+   * - R29
+     - sign-off of the 1.1 layout, FAIL on the mutant baseline and the missing record row
+     - +0.718
+     - 0
+     - +0.153
+     -
+     - 0
+     - 58,118 (sign-off count)
+     - 595,658 (sign-off count)
+     - ``r29_eco_signoff.rst``
+   * - R30
+     - sign-off IR at both ends of every met5 strap, 1.0 layout, 0.455%
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r30_ir_feed_points.rst``
+   * - R31
+     - ``make signoff`` of 1.0 and 1.1 from a clean checkout; 1.0 PASS, 1.1 FAIL on one rebuilt page
+     - +0.718 (1.1), +0.724 (1.0)
+     - 0
+     - +0.153
+     -
+     - 0
+     - 58,118 (1.1)
+     - 595,658 (1.1)
+     - ``r31_clean_signoff.rst``
