@@ -15,3 +15,19 @@ prattle_sic,setup_slack_ns,0.724494
 prattle_sic,synth_cells,38786
 prattle_sic,timed_endpoints,35853
 prattle_sic,wire_length_um,3.14577e+06
+prattle_sic-eco,bench_decision_latency_cycles,6
+prattle_sic-eco,bench_field_cycles,17844
+prattle_sic-eco,bench_rmw_latency_cycles,3
+prattle_sic-eco,cell_area_um2,595658
+prattle_sic-eco,core_area_um2,2.89277e+06
+prattle_sic-eco,die_area_um2,2.96507e+06
+prattle_sic-eco,excepted_endpoints,2361
+prattle_sic-eco,exceptions,13
+prattle_sic-eco,hold_slack_ns,0.153112
+prattle_sic-eco,max_delays_ns,37.82
+prattle_sic-eco,period_ns,12.82
+prattle_sic-eco,power_mw,121.186
+prattle_sic-eco,setup_slack_ns,0.718233
+prattle_sic-eco,synth_cells,40044
+prattle_sic-eco,timed_endpoints,35853
+prattle_sic-eco,wire_length_um,3.15443e+06
