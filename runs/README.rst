@@ -330,3 +330,13 @@ count). Area is placed standard-cell area without fill and taps.
      - 58,118 (1.1)
      - 595,658 (1.1)
      - ``r31_clean_signoff.rst``
+   * - R33
+     - ``make signoff`` of 1.0 and 1.1 from a clean checkout, SIGNOFF PASS on both
+     - +0.718 (1.1), +0.724 (1.0)
+     - 0
+     - +0.153
+     -
+     - 0
+     - 58,118 (1.1)
+     - 595,658 (1.1)
+     - ``r33_clean_signoff_pass.rst``
