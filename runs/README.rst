@@ -340,3 +340,13 @@ count). Area is placed standard-cell area without fill and taps.
      - 58,118 (1.1)
      - 595,658 (1.1)
      - ``r33_clean_signoff_pass.rst``
+   * - R34
+     - release run ``--release`` of 1.1 on the R33 layout, SIGNOFF PASS, 33 passed
+     - +0.718
+     - 0
+     - +0.153
+     -
+     - 0
+     - 58,118
+     - 595,658
+     - ``r33_clean_signoff_pass.rst``

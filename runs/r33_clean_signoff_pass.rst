@@ -21,5 +21,7 @@ R34 release run
 
 R34 is ``signoff run signoff/prattle_sic-eco.toml --release`` in the same
 clone, updated to ``3e17e8f`` so that the record check compares with the
-committed figures. It was started at the end of the session's working time;
-its verdict is given below once it has ended.
+committed figures, with ``lock`` and ``record`` judged::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS prattle_sic-eco: 33 passed; not applicable: levels
