@@ -134,3 +134,4 @@ include flow/backend.mk
 include flow/views.mk
 include flow/integration.mk
 include eco/eco.mk
+include eco/metal/metal.mk

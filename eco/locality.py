@@ -35,6 +35,17 @@ def read_def(path):
     return units, cells, nets
 
 
+def connections(nets):
+    """The net of every cell pin, as {(instance, pin): net}."""
+    pins = {}
+    for name, block in nets.items():
+        head = block.split("\n")[0] if "+" not in block else block.split("+", 1)[0]
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if instance != "PIN":
+                pins[(instance, pin)] = name
+    return pins
+
+
 def pieces(block, units):
     """Every wire segment or via of a net, as (layer, points) with coordinates in um."""
     out = set()
@@ -62,6 +73,8 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--distance-um", type=float, required=True)
     parser.add_argument("--ignore", default="FILLER_", help="prefix of cells that are not counted")
+    parser.add_argument("--rewired", action="store_true",
+                        help="also count cells whose pins moved to other nets, for a metal-only change")
     args = parser.parse_args()
     try:
         units, start_cells, start_nets = read_def(args.start)
@@ -79,8 +92,14 @@ def main():
     for name in set(start_cells) & set(final_cells):
         if start_cells[name] != final_cells[name] and not name.startswith(args.ignore):
             edited.append(start_cells[name][1:])
+    if args.rewired:
+        start_pins, final_pins = connections(start_nets), connections(final_nets)
+        for name in sorted({pin[0] for pin, _ in set(start_pins.items()) ^ set(final_pins.items())}):
+            cell = final_cells.get(name) or start_cells.get(name)
+            if cell and not name.startswith(args.ignore):
+                edited.append(cell[1:])
     if not edited:
-        print("ECO LOCALITY FAIL no cell was added or removed")
+        print("ECO LOCALITY FAIL no cell was added, removed or rewired")
         return 1
 
     def distance(x, y):
@@ -106,7 +125,7 @@ def main():
                 break
         if nearest > args.distance_um:
             far.append((name, nearest))
-    print(f"cells added, removed or changed: {len(edited)}")
+    print(f"cells added, removed, changed{' or rewired' if args.rewired else ''}: {len(edited)}")
     print(f"nets of the start layout with changed wires: {rerouted}")
     low = 0
     for step in sorted(steps):
