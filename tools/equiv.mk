@@ -11,7 +11,7 @@ EQUIV_SYNTH = $(EQUIV_FROM)/synth
 EQUIV_BUDGET_RTL := 300
 EQUIV_BUDGET_LAYOUT := 120
 
-.PHONY: equiv equiv-fault
+.PHONY: equiv equiv-fault patch-proof
 
 # JOBS
 # The RTL proof runs in mode replace with golden_x dont_care. The RTL reads hard_i and hard_q
@@ -83,4 +83,28 @@ equiv-fault:
 	  echo "equiv-fault: pass, the inverted gate $$gate was caught"; \
 	else \
 	  echo "equiv-fault: FAIL, the inverted gate $$gate was not caught"; exit 1; \
+	fi
+
+# PATCH PROOF
+# The metal patch of release 1.2 over the start database's cones against the new synthesis, at every
+# changed register pin. PATCH_PROOF_DIR holds in/new.v and in/patched.v, each with a module
+# metal_check of the same ports. PATCH_PROOF_FAULT=1 expects a difference instead.
+PATCH_PROOF_FAULT ?= 0
+
+patch-proof:
+	@for input in $(PATCH_PROOF_DIR)/in/new.v $(PATCH_PROOF_DIR)/in/patched.v; do \
+	  test -f $$input || { echo "FAIL  no input $$input"; exit 1; }; \
+	done
+	printf '%s\n' "input_paths:" "  - ['in/new.v']" "  - ['in/patched.v']" "verilog_design1_top: 'metal_check'" \
+	  "verilog_design2_top: 'metal_check'" $(equiv_libraries) "threads: $(THREADS)" "budget_wall_s: 120" > $(PATCH_PROOF_DIR)/job.yaml
+	@( cd $$(realpath $(PATCH_PROOF_DIR)) && timeout 150 $(EQUIV) --config job.yaml > equiv.log 2>&1 ); code=$$?; \
+	grep -h -e 'Verdict:' -e 'Found difference' $(PATCH_PROOF_DIR)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
+	if [ $(PATCH_PROOF_FAULT) -eq 0 ]; then \
+	  [ $$code -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(PATCH_PROOF_DIR)/equiv.log \
+	    || { echo "patch-proof: FAIL, exit $$code"; exit 1; }; \
+	  echo "patch-proof: pass, the start database with the patch equals the new synthesis at every changed pin"; \
+	else \
+	  [ $$code -eq 1 ] && grep -q 'Found difference for PO' $(PATCH_PROOF_DIR)/equiv.log \
+	    || { echo "patch-proof: FAIL, the faulty patch was not caught (exit $$code)"; exit 1; }; \
+	  echo "patch-proof: pass, the faulty patch was caught"; \
 	fi

@@ -4,6 +4,7 @@ PNR := laypnr -no_splash -threads $(THREADS) -exit
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 EQUIV := eqcheck
 ROUTER_OPTIONS := tools/router_options.tcl
+METAL_ROUTER_OPTIONS := tools/metal_router_options.tcl
 
 # SYNTHESIS
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth.md5
