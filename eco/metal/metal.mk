@@ -122,12 +122,13 @@ $(METAL_BUILD)/rewire/$(DESIGN).odb: $(METAL_BUILD)/stamps/rewire.md5
 	cat $(@D)/figures.txt
 
 # INCREMENTAL ROUTE
-$(METAL_BUILD)/stamps/route.md5: $(METAL_BUILD)/rewire/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/metal/route.tcl FORCE
+$(METAL_BUILD)/stamps/route.md5: $(METAL_BUILD)/rewire/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/metal/route.tcl $(METAL_ROUTER_OPTIONS) FORCE
 	$(stamp)
 
 $(METAL_BUILD)/route/$(DESIGN).odb: $(METAL_BUILD)/stamps/route.md5
 	@mkdir -p $(@D)
 	METAL_FROM=$(METAL_BUILD)/rewire/$(DESIGN).odb METAL_START_CELLS=$(METAL_BUILD)/rewire/start_cells.txt METAL_STAGE=$(@D) \
+	  METAL_ROUTER_OPTIONS=$(METAL_ROUTER_OPTIONS) \
 	  $(call pnr,eco/metal/route.tcl,$(@D)/route.log)
 	cat $(@D)/figures.txt
 

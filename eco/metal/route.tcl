@@ -1,4 +1,5 @@
 source eco/common.tcl
+source $::env(METAL_ROUTER_OPTIONS)
 load_eco $::env(METAL_FROM) $::env(FUNC_SDC)
 set reports $::env(METAL_STAGE)
 file mkdir $reports
@@ -35,14 +36,14 @@ global_route -end_incremental
 # ANTENNAS AND DETAILED ROUTE
 # Antennas are cured by jumpers to a higher layer alone: a diode would change the base layers.
 repair_antennas -jumper_only -ratio_margin 30
-detailed_route -bridge_antennas -output_drc $reports/drc.rpt -verbose 1
+detailed_route {*}$::antenna_jumper_options -output_drc $reports/drc.rpt -verbose 1
 for {set round 0} {$round < 3} {incr round} {
     set channel [open $reports/drc.rpt]
     set left [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
     puts "router violations: $left"
     if {$left == 0} break
-    detailed_route -bridge_antennas -output_drc $reports/drc.rpt -verbose 1
+    detailed_route {*}$::antenna_jumper_options -output_drc $reports/drc.rpt -verbose 1
 }
 set antennas [check_antennas -verbose]
 
