@@ -207,6 +207,26 @@ def case_saturate(rng):
     return [build_set(rng, code_map, sorted(users), powers, peak=32000, shifts=(2, 7, 4), noise=200.0)]
 
 
+def case_pairing(rng):
+    # distinct users, scrambles and shifts per set, so that a field on another slot's taps or
+    # configuration gives other beats
+    sets = []
+    for users, peak in (({3: 1, 9: 4}, 16000), ({12: 6}, 14000), ({0: 2, 7: 5}, 18000), ({5: 0}, 15000)):
+        powers = [-rng.uniform(0, 12) for u in range(model.USERS)]
+        sets.append(build_set(rng, user_map(users), sorted(users), powers, peak=peak))
+    return sets
+
+
+def pairing_phases(rng):
+    return [
+        model.Phase(model.EARLY_CHIP_LAST, 3, 0, 0, rng.randrange(0, model.FIELD_CHIPS - 1)),
+        model.Phase(model.MISSING_CHIP_LAST, 3, 0, 0, 0),
+        model.Phase(model.LATE_CHIP_LAST, 3, 0, 1, rng.randint(1, 4)),
+        model.Phase(model.EARLY_TAP_LAST, 4, 0, 0, rng.randrange(0, model.TAP_WORDS - 1)),
+        model.Phase(model.MISSING_TAP_LAST, 4, 0, 0, 0),
+    ]
+
+
 CASES = {
     "single": (case_single, 11),
     "zero": (case_zero, 12),
@@ -215,6 +235,11 @@ CASES = {
     "mixed": (case_mixed, 15),
     "ties": (case_ties, 16),
     "saturate": (case_saturate, 17),
+    "pairing": (case_pairing, 18),
+}
+
+PLANS = {
+    "pairing": pairing_phases,
 }
 
 
@@ -277,6 +302,42 @@ def write_case(name, sets, directory):
     return summary
 
 
+def write_pairing(name, sets, phases, directory):
+    """Phases of the pairing run with the fields that each serves, in the order the block emits them."""
+    slots = [(entry["config"], entry["taps"]) for entry in sets]
+
+    def chips_of_field(number):
+        return sets[number // 2]["fields"][number % 2]
+
+    plan, pairs, syms = model.pairing_files(phases, slots, chips_of_field)
+    lines = []
+    for phase in phases:
+        served, status, state = model.run_phase(phase, slots, chips_of_field)
+        lines.append(f"  {model.PHASE_NAMES[phase.kind]} (slot {phase.slot}, field {phase.position}, "
+                     f"index {phase.index}): STATUS {status:08x} STATE {state:x}")
+        for entry in served:
+            frame = entry.frame
+            where = f"field {frame.unit} beat {frame.start}, {len(frame.places)} beats"
+            if not frame.good:
+                lines.append(f"    {where}: error beat, served by the set of slot {entry.taps_slot}")
+                continue
+            # the beats must name exactly one pairing of taps and configuration
+            for taps_slot in range(len(slots)):
+                for config_slot in range(len(slots)):
+                    if (taps_slot, config_slot) == (entry.taps_slot, entry.config_slot):
+                        continue
+                    other = model.detect_field(slots[config_slot][0], slots[taps_slot][1], chips_of_field(frame.unit))
+                    if [beat.word() for beat in other.beats] == [beat.word() for beat in entry.beats]:
+                        raise ValueError(f"{name}: field {frame.unit} gives the same beats on taps {taps_slot} "
+                                         f"and configuration {config_slot}")
+            own = "own" if (entry.taps_slot, entry.config_slot) == (frame.unit // 2,) * 2 else "moved"
+            lines.append(f"    {where}: taps of slot {entry.taps_slot}, configuration of slot {entry.config_slot} ({own})")
+    model.write_hex(os.path.join(directory, f"{name}.phases.hex"), plan, 8, GENERATOR)
+    model.write_hex(os.path.join(directory, f"{name}.pairs.hex"), pairs, 16, GENERATOR)
+    model.write_hex(os.path.join(directory, f"{name}.pair_syms.hex"), syms, 11, GENERATOR)
+    return lines
+
+
 def report(name, summary):
     saturation = summary["saturation"]
     print(f"{name}: codes {summary['codes']} shifts {summary['shifts']}")
@@ -296,8 +357,12 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     for name in args.names:
         build, seed = CASES[name]
-        summary = write_case(name, build(random.Random(seed)), args.out)
+        rng = random.Random(seed)
+        sets = build(rng)
+        summary = write_case(name, sets, args.out)
         report(name, summary)
+        if name in PLANS:
+            print("\n".join(write_pairing(name, sets, PLANS[name](rng), args.out)))
 
 
 if __name__ == "__main__":

@@ -1,3 +1,4 @@
+import os
 from dataclasses import dataclass, field
 
 ANTENNAS = 4
@@ -317,6 +318,183 @@ def expected_beats(sets, subtract=True):
     return results
 
 
+# FRAMING AND PAIRING
+# The loader ends a field at every chip_last and the sequencer ends a tap set at every tap_last,
+# whatever the length, and every field that ends counts as served. A moved flag therefore changes
+# which tap set and configuration every later field is detected on, until a core reset.
+
+@dataclass
+class Frame:
+    unit: int                 # source field or tap set in which the frame starts
+    start: int                # first beat or word within that unit
+    places: list              # (unit, index) of every beat or word
+    good: bool
+
+
+def cut_stream(units, size):
+    """units: (count, flags) per source unit, flags the indices that carry the last flag.
+
+    Returns the frames as the block cuts them. Beats after the last flag end no frame and are left out.
+    """
+    frames = []
+    places = []
+    for unit, (count, flags) in enumerate(units):
+        for index in range(count):
+            places.append((unit, index))
+            if index in flags:
+                frames.append(Frame(places[0][0], places[0][1], places, len(places) == size))
+                places = []
+    return frames
+
+
+def pair_frames(set_frames, field_frames):
+    """Replays the tap-set accounting: a set is taken while none is valid or after the valid one has
+    served two fields, and a field only while the valid set has served fewer than two.
+
+    Returns the number of sets taken and, for each field taken, the index of the set it is served by.
+    """
+    taken = 0
+    current = None
+    served = 0
+    pairs = []
+    while True:
+        if current is not None and set_frames[current].good and served < 2:
+            if len(pairs) == len(field_frames):
+                break
+            pairs.append(current)
+            served += 1
+        elif taken < len(set_frames):
+            current = taken
+            taken += 1
+            served = 0
+        else:
+            break
+    return taken, pairs
+
+
+# PAIRING RUN
+# Each phase of the bench's pairing run starts after a core reset. Slot s sends set s of the case
+# and then fields 2s and 2s+1, with one flag moved in one slot. The bench commits the configuration
+# of slot s+1 after the first beat of field 2s, so that of slot 0 is pending when the phase starts.
+EARLY_CHIP_LAST = 1
+MISSING_CHIP_LAST = 2
+LATE_CHIP_LAST = 3
+EARLY_TAP_LAST = 4
+MISSING_TAP_LAST = 5
+
+PHASE_NAMES = {
+    EARLY_CHIP_LAST: "early chip_last",
+    MISSING_CHIP_LAST: "missing chip_last",
+    LATE_CHIP_LAST: "late chip_last",
+    EARLY_TAP_LAST: "early tap_last",
+    MISSING_TAP_LAST: "missing tap_last",
+}
+
+
+@dataclass
+class Phase:
+    kind: int
+    slots: int
+    slot: int                 # slot with the moved flag
+    position: int             # its field 0 or 1, for a chip_last error
+    index: int                # beat or word of an early flag, or extra beats of a late chip_last
+
+    def words(self):
+        return [self.kind, self.slots, self.slot, self.position, self.index]
+
+
+@dataclass
+class Served:
+    frame: Frame
+    taps_slot: int
+    config_slot: int
+    beats: list
+
+
+def phase_streams(phase):
+    tap_units = []
+    for slot in range(phase.slots):
+        flags = {TAP_WORDS - 1}
+        if slot == phase.slot and phase.kind == EARLY_TAP_LAST:
+            flags = {phase.index, TAP_WORDS - 1}
+        elif slot == phase.slot and phase.kind == MISSING_TAP_LAST:
+            flags = set()
+        tap_units.append((TAP_WORDS, flags))
+    field_units = []
+    for field_number in range(2 * phase.slots):
+        count = FIELD_CHIPS
+        flags = {FIELD_CHIPS - 1}
+        if field_number == 2 * phase.slot + phase.position:
+            if phase.kind == EARLY_CHIP_LAST:
+                flags = {phase.index, FIELD_CHIPS - 1}
+            elif phase.kind == MISSING_CHIP_LAST:
+                flags = set()
+            elif phase.kind == LATE_CHIP_LAST:
+                count = FIELD_CHIPS + phase.index
+                flags = {count - 1}
+        field_units.append((count, flags))
+    return tap_units, field_units
+
+
+def pending_slot(phase, field_number, beat):
+    """Slot whose configuration is pending at a beat of the phase's chip stream."""
+    ahead = field_number % 2 == 1 or beat > 0
+    return min(phase.slots - 1, field_number // 2 + int(ahead))
+
+
+def run_phase(phase, sets, chips_of_field):
+    """sets: (config, taps) per slot. Returns the fields served in order, STATUS and STATE."""
+    tap_units, field_units = phase_streams(phase)
+    set_frames = cut_stream(tap_units, TAP_WORDS)
+    field_frames = cut_stream(field_units, FIELD_CHIPS)
+    taken, pairs = pair_frames(set_frames, field_frames)
+
+    counts = StatusCounts()
+    for frame in set_frames[:taken]:
+        counts.tap_set_ended(frame.good)
+    served = []
+    config_of_set = {}
+    for frame, set_index in zip(field_frames, pairs):
+        if set_index not in config_of_set:
+            config_of_set[set_index] = pending_slot(phase, frame.unit, frame.start)
+        taps_slot = set_frames[set_index].unit
+        config_slot = config_of_set[set_index]
+        counts.field_served(error=not frame.good)
+        if frame.good:
+            chips = [chips_of_field(unit)[index % FIELD_CHIPS] for unit, index in frame.places]
+            taps = [sets[unit][1][index % TAP_WORDS] for unit, index in set_frames[set_index].places]
+            beats = detect_field(sets[config_slot][0], taps, chips).beats
+        else:
+            beats = [Beat(0, ERROR_INDEX, 0, 0, True)]
+        served.append(Served(frame, taps_slot, config_slot, beats))
+
+    last = set_frames[taken - 1] if taken else None
+    valid = last is not None and last.good
+    in_set = sum(1 for set_index in pairs if set_index == taken - 1) if valid else 0
+    state = in_set << 2 | int(valid) << 1
+    return served, counts.word(), state
+
+
+def served_word(entry):
+    frame = entry.frame
+    return (int(frame.good) << 60 | (frame.unit & 0xFF) << 52 | (frame.start & 0xFFF) << 40
+            | (len(frame.places) & 0xFFF) << 28 | (entry.taps_slot & 0xF) << 24
+            | (entry.config_slot & 0xF) << 20 | (len(entry.beats) & 0xFFFF))
+
+
+def pairing_files(phases, sets, chips_of_field):
+    """Words of NAME.phases.hex, NAME.pairs.hex and NAME.pair_syms.hex."""
+    plan = [len(phases)]
+    pairs = []
+    syms = []
+    for phase in phases:
+        served, status, state = run_phase(phase, sets, chips_of_field)
+        plan += phase.words() + [len(served), status, state]
+        pairs += [served_word(entry) for entry in served]
+        syms += [beat.word() for entry in served for beat in entry.beats]
+    return plan, pairs, syms
+
+
 # CASE FILES
 
 def pack_tap(tap_i, tap_q):
@@ -402,6 +580,33 @@ def check_case(stem):
         problems.append("syms.hex differs from the model")
     if read_hex(f"{stem}.fields.hex") != counts:
         problems.append("fields.hex differs from the model")
+    if os.path.exists(f"{stem}.phases.hex"):
+        problems += check_pairing(stem, sets)
+    return problems
+
+
+def read_phases(stem):
+    words = read_hex(f"{stem}.phases.hex")
+    if not words or len(words) != 1 + 8 * words[0]:
+        raise ValueError(f"{stem}.phases.hex: {len(words)} words")
+    return [Phase(*words[1 + 8 * p:6 + 8 * p]) for p in range(words[0])]
+
+
+def check_pairing(stem, sets):
+    """Recomputes the pairing run's fields, STATUS and STATE from the phases and the case."""
+    slots = [(config, taps) for config, taps, fields in sets]
+    chips = [chips for config, taps, fields in sets for chips in fields]
+    phases = read_phases(stem)
+    if any(phase.slots > len(slots) for phase in phases):
+        return [f"a phase of {stem}.phases.hex has more slots than the case has sets"]
+    plan, pairs, syms = pairing_files(phases, slots, lambda number: chips[number])
+    problems = []
+    if read_hex(f"{stem}.phases.hex") != plan:
+        problems.append("phases.hex differs from the model")
+    if read_hex(f"{stem}.pairs.hex") != pairs:
+        problems.append("pairs.hex differs from the model")
+    if read_hex(f"{stem}.pair_syms.hex") != syms:
+        problems.append("pair_syms.hex differs from the model")
     return problems
 
 

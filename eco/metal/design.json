@@ -61,11 +61,12 @@
       "+test=codes +seed=3",
       "+test=cases +seed=4",
       "+test=errors +seed=5",
-      "+test=apb +seed=6",
+      "+test=apb +seed=6 +verilator+rand+reset+2",
       "+test=core_reset +seed=7 +verilator+rand+reset+2",
       "+test=apb_reset +seed=8",
       "+test=reset_min +seed=9 +verilator+rand+reset+2",
-      "+test=saturate +seed=10"
+      "+test=saturate +seed=10",
+      "+test=pairing +seed=11 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",
