@@ -10,7 +10,7 @@ METAL_SOURCES = $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(SOURCES))
 METAL_BENCH_TB = $(patsubst tb/%,$(METAL_SRC)/tb/%,$(BENCH_TB))
 METAL_START := $(ECO_BUILD)/final/$(DESIGN).odb
 
-.PHONY: ci-metal metal-sources metal-bench metal-bench-fault metal-synth metal-edits metal-rewire metal-route metal-final \
+.PHONY: ci-metal metal-sources metal-bench metal-bench-wrap metal-bench-fault metal-equiv-rtl metal-synth metal-edits metal-rewire metal-route metal-final \
   metal-gds metal-locality metal-locality-fault metal-proof-fault metal-views metal-equiv metal-checks metal-tables metal-signoff
 
 # PATCHED COPY
@@ -37,6 +37,12 @@ metal-synth: metal-sources
 metal-bench: metal-sources
 	$(MAKE) bench BENCH_DIR=$(METAL_BUILD)/bench BENCH_RTL="$(METAL_SOURCES)" BENCH_TB="$(METAL_BENCH_TB)" BENCH_RUNS=$(METAL_SRC)/tb/runs.txt
 
+# The wrap run takes fields served through its 16-bit wrap, about four minutes, so it stays out of
+# the sign-off's bench and of CI.
+metal-bench-wrap: metal-sources
+	$(MAKE) bench BENCH_DIR=$(METAL_BUILD)/bench BENCH_RTL="$(METAL_SOURCES)" BENCH_TB="$(METAL_BENCH_TB)" \
+	  BENCH_RUNS=$(METAL_SRC)/tb/runs_long.txt
+
 # The same bench on the 1.1 RTL, where the runs that read ID must fail on ID and nothing else.
 METAL_FAULT_DIR := $(METAL_BUILD)/bench_fault
 
@@ -53,11 +59,18 @@ metal-bench-fault: metal-sources eco-sources
 	  echo "metal-bench-fault: FAIL, $$failed runs failed, $$other of them first on something other than ID"; exit 1; \
 	fi
 
+# EQUIVALENCE OF THE PATCHED RTL WITH ITS SYNTHESIS
+# The first half of metal-equiv, which needs no layout.
+metal-equiv-rtl: metal-synth
+	$(MAKE) equiv-rtl EQUIV_SYNTH=$(METAL_BUILD)/synth EQUIV_DIR=$(METAL_BUILD)/equiv_rtl SOURCES="$(METAL_SOURCES)"
+
 # CI
-# The 1.2 configuration's lock, design and bench checks on the patched copy, and the ID fault.
+# The 1.2 configuration's lock, design and bench checks on the patched copy, the ID fault, and the
+# proof of the patched RTL against its synthesis. The proof of the final netlist needs the 1.1 layout,
+# which CI does not build, and runs in make signoff.
 ci-metal: metal-sources
 	signoff run signoff/$(DESIGN)-metal.toml --only lock,design,bench --out build/signoff-ci-metal
-	$(MAKE) metal-bench-fault
+	$(MAKE) metal-bench-fault metal-equiv-rtl
 
 # The stage rules below are left out of the sub-make that synthesizes into $(METAL_BUILD).
 ifneq ($(BUILD),$(METAL_BUILD))
@@ -200,7 +213,7 @@ metal-equiv: $(METAL_BUILD)/final/$(DESIGN).odb metal-synth
 
 metal-checks: metal-views
 	status=0; \
-	$(MAKE) -k metal-bench metal-bench-fault metal-locality metal-locality-fault metal-proof-fault metal-equiv || status=1; \
+	$(MAKE) -k metal-bench metal-bench-wrap metal-bench-fault metal-locality metal-locality-fault metal-proof-fault metal-equiv || status=1; \
 	$(METAL_SUBMAKE) -k clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault xcheck xcheck-fault \
 	  views-check views-check-fault macro-slots macro-slots-fault || status=1; \
 	exit $$status

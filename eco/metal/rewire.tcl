@@ -111,6 +111,23 @@ foreach root [dict get $edit roots] {
     note "data pin [dict get $root instance]/[dict get $root pin]: [$old getName] -> [$net getName]"
 }
 
+# No touched net is left without a driver or without a load, and every input of a touched cell is
+# driven, so nothing floats and no gate is left to drive nothing.
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set drivers 0
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] eq "NULL"} {
+                error "input [[$iterm getInst] getName]/[[$input getMTerm] getName] is left open"
+            }
+        }
+    }
+    if {$drivers != 1 || $loads == 0} { error "net $name has $drivers drivers and $loads loads" }
+}
+
 # Every net whose pins changed loses its wires and is routed again.
 set rerouted {}
 foreach name [lsort [dict keys $touched]] {
