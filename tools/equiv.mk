@@ -11,7 +11,7 @@ EQUIV_SYNTH = $(EQUIV_FROM)/synth
 EQUIV_BUDGET_RTL := 300
 EQUIV_BUDGET_LAYOUT := 120
 
-.PHONY: equiv equiv-fault patch-proof
+.PHONY: equiv equiv-rtl equiv-fault patch-proof
 
 # JOBS
 # The RTL proof runs in mode replace with golden_x dont_care. The RTL reads hard_i and hard_q
@@ -23,6 +23,21 @@ equiv_libraries = "liberty_files: ['$$(realpath $(SLOW_LIB))', '$$(realpath $(MA
 equiv_common = "verilog_design1_top: '$(DESIGN)'" "verilog_design2_top: '$(DESIGN)'" $(equiv_libraries) \
   "clock: ['core_clk', 'apb_clk']" "control_rule: off" "constants: {scan_en: 0, test_mode: 0}" \
   "threads: $(THREADS)" "budget_rss_gb: 6"
+
+# $(call equiv_rtl_inputs,FOLDER) writes the reference, the synthesized netlist and the first job.
+define equiv_rtl_inputs
+	@for input in $(EQUIV_SYNTH)/$(DESIGN).v $(EQUIV_SYNTH)/hints/hints.lec $(SLOW_LIB) $(MACRO_LIB); do \
+	  test -f $$input || { echo "FAIL  no input $$input"; exit 1; }; \
+	done
+	rm -rf $(1) && mkdir -p $(1)/rtl/in $(1)/layout/in
+	$(SYNTH) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(MACRO_LIB) --remove-port scan_out \
+	  -o $(1)/rtl/in/ref.v $(SOURCES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(EQUIV_SYNTH)/$(DESIGN).v $(1)/rtl/in/synth.v
+	python3 flow/remove_port.py $(1)/rtl/in/synth.v scan_out
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/synth.v', 'in/ref.v.boxes']" \
+	  $(equiv_common) "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock_gates: as_enables" \
+	  "hints: ['$$(realpath $(EQUIV_SYNTH)/hints)']" "budget_wall_s: $(EQUIV_BUDGET_RTL)" > $(1)/rtl/job.yaml
+endef
 
 # $(call equiv_inputs,FOLDER) writes the reference, both netlists and both jobs into FOLDER.
 define equiv_inputs
@@ -62,6 +77,13 @@ equiv:
 	$(call equiv_run,$(EQUIV_DIR),layout,$(EQUIV_BUDGET_LAYOUT)); \
 	$(call equiv_proved,$(EQUIV_DIR),layout) || { echo "equiv: FAIL, the placed netlist is not proved against the synthesized one"; exit 1; }; \
 	echo "equiv: pass, both proofs in $$(( $$(date +%s) - begin )) s"
+
+# The first proof alone, for a netlist whose layout CI does not build.
+equiv-rtl:
+	$(call equiv_rtl_inputs,$(EQUIV_DIR))
+	@$(call equiv_run,$(EQUIV_DIR),rtl,$(EQUIV_BUDGET_RTL)); \
+	$(call equiv_proved,$(EQUIV_DIR),rtl) || { echo "equiv-rtl: FAIL, the synthesized netlist is not proved against the RTL"; exit 1; }; \
+	echo "equiv-rtl: pass"
 
 # FAULT
 # One gate that reads a matched-filter accumulator bit gives its complement in a copy of the placed
