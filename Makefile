@@ -127,6 +127,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check early equiv equiv-fault mutant-proofs mutant-proofs-fault
 	$(MAKE) ci-eco
+	$(MAKE) ci-metal
 
 clean:
 	rm -rf $(BUILD)

@@ -105,10 +105,13 @@ signoff:
 	$(if $(filter build/flow,$(BUILD)),,$(error make signoff reads build/flow, not $(BUILD)))
 	$(MAKE) gds views final-picture feed-points
 	$(MAKE) eco-gds eco-views eco-tables
+	$(MAKE) metal-gds metal-views metal-tables
 	status=0; \
 	$(MAKE) -k check equiv clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault xcheck xcheck-fault \
 	  views-check views-check-fault macro-slots macro-slots-fault || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k metal-checks || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/$(DESIGN)-metal.toml $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
