@@ -6,7 +6,8 @@ its severity, what the specification now does about it, and the test or run
 that must show the fix. Rows R1 to R11 came from the review of the first plan,
 and rows C1 to C4 from later changes to configuration, resets, clocking and
 output framing. Rows E1 on came from release 1.1, which changes the error
-counts.
+counts, and rows M1 to M5 from the review of release 1.2, a metal-only
+change on the 1.1 layout. Row E8 is a fault of release 1.1 that 1.2 fixes.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +136,10 @@ counts.
        the sources' later fields pair with the wrong taps.
      - serious
      - After a core reset the sources restart at a tap set followed by that
-       slot's first field. A field of wrong length counts as served, so the
-       count of fields per set never slips.
-     - core_reset run, errors run
+       slot's first field. This fix first also said that a field of wrong
+       length keeps the count of fields per set, which holds only for a late
+       ``chip_last`` (row M3).
+     - core_reset run, errors run, pairing run (1.2)
    * - C3
      - The half-cycle SRAM read path assumes a 50% duty cycle. A high phase of
        52% moves the falling edge 0.26 ns later and takes that time off the
@@ -243,3 +245,75 @@ counts.
        the sign-off's mutant bench, pass at simulator seeds 1 to 40, where
        the 1.1 testbench without the change fails both at seeds 1 and 8.
        All ten runs also pass from X in four-state simulation.
+   * - E8
+     - Release 1.1 changes how ``STATUS`` counts errors but leaves ``ID`` at
+       0x5349_4301, the value of 1.0. Firmware cannot tell the two apart, so
+       a field-error count of 4 may mean 4 errors (1.1) or 260 (1.0, which
+       wraps at 256).
+     - serious
+     - ``ID`` reads 0x5349_4312 in release 1.2, with the major release in
+       bits 7:4 and the minor in bits 3:0. Releases 1.0 and 1.1 keep
+       0x5349_4301.
+     - every ``ID`` read of the 1.2 testbench; the fault target
+       ``release_code_1_1`` of ``signoff/prattle_sic-metal.toml`` and
+       ``make metal-bench-fault`` run the 1.2 testbench on the 1.1 RTL,
+       where those reads fail on ``ID`` alone
+   * - M1
+     - A planned 1.2 change would end a tap set at ``tap_last`` or at word
+       511, by an OR on the loader's end condition. A 512-word set with
+       ``tap_last`` 0 on word 511 then ends there, and because the set is
+       judged good by its word count alone, it becomes valid and no tap
+       error is counted.
+     - serious
+     - The framing change is not made. Release 1.2 changes ``ID`` only, and
+       the framing of both streams stays that of 1.1.
+     - errors run on the 1.2 RTL, which keeps the 1.1 outcome (a tap error
+       for a set without ``tap_last``)
+   * - M2
+     - The same planned change would end a field at ``chip_last`` or at beat
+       366 by an OR on the loader's flag net. That net also carries the
+       length error, so a 367-beat field with no ``chip_last`` takes the end
+       branch at beat 366 with no overrun and is detected as a good field,
+       with no error beat.
+     - serious
+     - As M1: no framing change in 1.2.
+     - errors run on the 1.2 RTL (an error beat for a field without
+       ``chip_last``)
+   * - M3
+     - The specification said that a field of wrong length counts as served,
+       so that the count of fields per set never slips. That holds only for
+       a late ``chip_last``. An early ``chip_last`` splits one field into two
+       error fields, a missing one merges two fields into one, and a tap error
+       leaves the slot's fields waiting for the next slot's set. Each time
+       the later fields are detected on another slot's taps and configuration
+       until a core reset.
+     - serious
+     - No change without a slot marker at the ports can prevent the slip,
+       so the behaviour stays. The specification, the interface notes
+       (Requests that meet) and the integration notes state it, and that
+       firmware restores the pairing with a core reset after any field or
+       tap error, after which the sources restart at a tap set.
+     - pairing run of the 1.2 testbench: each case, the fields after it
+       checked against the model of the slip, then the core reset and the
+       restored pairing
+   * - M4
+     - Release 1.2 takes spares out of use, but ``make signoff`` also
+       rebuilds 1.1, whose sign-off compares its own spare table with the
+       committed ``eco/spare_cells.csv`` and ``doc/spare_cells.rst``. Editing
+       those files for 1.2 would fail 1.1.
+     - serious
+     - Release 1.2 has its own generated table of used and free spares
+       (``eco/metal/spare_cells.csv``, ``doc/spare_cells_metal.rst``, from
+       ``eco/metal/spare_use.py``) with its own rebuilt entries. The 1.1
+       files stay as they are.
+     - clean ``make signoff`` of all three releases
+   * - M5
+     - The equivalence check compares register by register from matching
+       start states, and a metal-only change removes no cell. A 1.2 patch
+       that dropped a 1.1 register or guard would leave a register in the
+       layout that the new synthesis lacks, and the check would fail.
+     - minor
+     - The 1.2 RTL patch changes only the ``ID`` constant and keeps every
+       1.1 register and guard. The patch step stops if the two syntheses
+       differ in any register input.
+     - sign-off ``equiv`` of ``prattle_sic-metal``; ``make metal-equiv``

@@ -285,6 +285,14 @@ its own domain, so the chip may assert either one without the other.
   and the configuration. The sources must then restart at a tap set followed
   by that slot's first field, because a second field of a slot would have no
   taps to pair with.
+- Fields are paired with tap sets by count. After any field or tap error in
+  ``STATUS`` (an early or missing ``chip_last``, or a tap set with an early
+  or missing ``tap_last``) later fields are detected on another slot's taps
+  and configuration until a core reset (PRATTLE-SIC specification, Pairing
+  after framing errors). Firmware must then apply a core reset, and the
+  sources restart at a tap set followed by that slot's first field. A late
+  ``chip_last`` keeps the pairing, but ``STATUS`` does not tell it from the
+  other field errors, so firmware resets after every one.
 - After a core reset ``chip_ready`` stays low until the core has received the
   last committed configuration, which the APB side resends without software
   action.
@@ -383,6 +391,25 @@ check shows ports, pins, pin order, outline and the place of every 1.0 cell
 unchanged, so the chip's floorplan and the pins and outline of the
 instances' abstracts stand. The hand-off views of 1.1 come from the ECO
 layout (``build/eco11/views``).
+
+Release 1.2
+-----------
+
+Release 1.2 gives ``ID`` a release code: it reads 0x5349_4312, with the
+major release in bits 7:4 and the minor in bits 3:0, where 1.0 and 1.1 read
+0x5349_4301. Firmware reads ``ID`` first and takes the error counts of
+``STATUS`` as saturating only where the code is 0x12 or later. Nothing else
+changes at the ports or registers.
+
+The change was made in metal and vias alone on the 1.1 database. The
+sign-off's frozen check shows ports, pins, pin order, outline, the place and
+master of every cell (fill, taps and spares included) and the clock tree
+unchanged, so a chip that placed the 1.1 abstract keeps its base layers and
+needs new masks for the metal and via layers only. Six spare cells of group
+00 are used (``doc/spare_cells_metal.rst``), and no spare flop, so the scan
+chains and the clock tree are those of 1.1. The hand-off views of 1.2 come
+from its layout (``build/eco12/views``, ``make metal-views``) and are the
+ones to integrate.
 
 Spare cells
 -----------

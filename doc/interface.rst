@@ -185,7 +185,9 @@ invalid, the tap-error count increases by one (up to 255), and words up to and i
 ``tap_last`` are taken and dropped. No set is valid after an error.
 
 A missing ``tap_last`` therefore swallows the words of the next set as
-well, which counts as one tap error.
+well, which counts as one tap error. After an early ``tap_last`` the rest of
+the set's words, up to the source's own ``tap_last``, are taken as a second
+set, which is invalid as well and counts as a second tap error.
 
 Field. 367 beats with ``chip_last`` on beat 366. ``chip_ready`` is 1 only while
 the core is out of reset, configuration is not wanted, a valid set has served
@@ -194,7 +196,12 @@ early, the field ends at that beat. If it is 0 on beat 366, beats up to and
 including ``chip_last`` are taken and dropped (beat 366 is still written).
 Either way the field-error
 count increases by one (up to 255), the field is not detected, one error beat is sent, and
-the field counts as served.
+the field counts as served. After an early ``chip_last`` the rest of the field's
+beats, up to the source's own ``chip_last``, are taken as the next field, which
+is an error field as well. Fields are paired with tap sets by count, so every
+framing error but a late ``chip_last`` moves the later fields onto another
+slot's taps until a core reset (PRATTLE-SIC specification, Pairing after
+framing errors).
 
 Soft symbols. Each pass sends 22 beats (``sym_index`` 0..21) of its code in
 symbol order, passes in rank order. The field's last beat has ``sym_last`` 1.
@@ -217,8 +224,23 @@ Requests that meet
      - chips are taken; taps wait until the set has served two fields
    * - tap set offered during detection
      - waits (``tap_ready`` 0) until the field is served
-   * - ``chip_last`` early or late
-     - error beat, field served, as above
+   * - ``chip_last`` late
+     - one error beat, the field served; the pairing of fields and sets holds
+   * - ``chip_last`` early
+     - two error fields (up to the flag, then the rest of the field), each
+       with an error beat and counted as served; the slot's second field is
+       taken by the next slot's set, and later fields stay moved
+   * - ``chip_last`` missing
+     - the field and the next are one error field, served once; the next
+       slot's first field is taken by this slot's set, and later fields stay
+       moved
+   * - ``tap_last`` early or missing
+     - two invalid sets or one joined invalid set, one tap error each; the
+       slot's fields wait for the next valid set, a later slot's, and later
+       fields stay moved
+   * - any field or tap error, then a core reset
+     - the sources restart at a tap set and that slot's first field, and
+       every field is again detected on its own slot's taps and configuration
    * - APB commit during a field
      - taken at once into the pending copy; active from the next set's first field
    * - APB commit while a commit is open
@@ -254,8 +276,9 @@ in its first access cycle except a commit that waits for an open transfer.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5349_4301
-     - block identifier
+     - 0x5349_4312
+     - block identifier; bits 7:4 major and 3:0 minor release (1.0 and 1.1:
+       0x5349_4301)
    * - 0x008
      - ``CODE_EN``
      - RW

@@ -326,8 +326,35 @@ its own domain alone.
   a four-phase transfer from idle.
 
 Because a core reset clears the tap set, the sources must restart after it at
-a tap set, followed by that slot's first field. A field of wrong length counts
-as served, so the count of fields per set never slips.
+a tap set, followed by that slot's first field.
+
+Pairing after framing errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block pairs fields with tap sets by count alone: a valid set serves the
+next two fields taken, and no port marks a slot. A framing error keeps the
+pairing only where it keeps both counts.
+
+- A late ``chip_last`` ends the field at that beat as one error field, which
+  counts as served. The pairing holds.
+- An early ``chip_last`` ends the field at that beat, and the rest of its
+  beats, up to the source's own ``chip_last``, form a second error field. The
+  set counts both, so the slot's second field is taken by the next slot's
+  set.
+- A missing ``chip_last`` joins the field and the next one into a single error
+  field, which counts once. The next slot's first field is then taken by
+  this slot's set.
+- An early ``tap_last`` ends the set at that word as an invalid set, and the
+  rest of its words form a second invalid set. A missing one joins the set
+  and the next into one invalid set. Each invalid set is a tap error, and the
+  slot's fields wait for the next valid set, which belongs to a later slot.
+
+From then on fields are detected on another slot's taps, and with the
+configuration pending at the first field of the set that takes them, until a
+core reset. The block keeps this behaviour in every release, because only a
+slot marker at the ports could prevent it. After any field or tap error
+(``STATUS``) firmware restores the pairing with a core reset, after which the
+sources restart at a tap set followed by that slot's first field.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -162,11 +162,15 @@ this proof.
 The first step needs the RTL's unknown values treated as free. The decision
 unit reads ``hard_i`` and ``hard_q`` at ``regen_symbol - 1`` for any
 ``regen_symbol`` above 0, which for 23 to 31 lies past their 22 entries.
-``regen_symbol`` is bits 8 to 4 of the sequencer's chip index, which stays
-within 0 to 366 (352 chips and the tail), so it stays within 0 to 22 and the
-read past the end is never taken in use. We list it as a
-weakness of the RTL: nothing but that reasoning excludes it, and no
-assertion checks the index.
+We first reasoned that ``regen_symbol`` stays within 0 to 22, which is
+wrong. An RTL probe in the 1.2 testbench work shows it at 23 in the cycles
+between passes, so the read takes entry 22, one past the arrays, in every
+run but saturate (first at 26,826 ns in workload). The value read is never
+captured and no output changes, and the address is never past the arrays
+while a read is issued. We list it as a weakness of the RTL. The sign-off
+keeps the testbench from looking inside the design, so the 1.2 testbench
+checks the decision index where it leaves the block (Release 1.2 below),
+and no check sees the read index.
 
 Release 1.1
 -----------
@@ -210,9 +214,60 @@ cell that it added or removed, and its fault target moves one wire of
 Not checked in the saturate run:
 
 - The 16-bit wrap of fields served, which needs 65,536 fields (about 3.5
-  minutes in Verilator).
+  minutes in Verilator). The 1.2 wrap run covers it.
 - A STATUS read inside the 24-cycle lag after an APB reset.
 - A torn status word whose counts still rise.
+
+Release 1.2
+-----------
+
+Release 1.2 gives ``ID`` its release code. Its testbench change is
+``eco/metal/tb.patch``, applied after the 1.1 patches to the copy under
+``build/eco12/src`` (``make metal-bench``). Every read of ``ID`` expects
+0x5349_4312, so on the 1.1 RTL the apb, core_reset, apb_reset, reset_min,
+saturate and pairing runs fail on ``ID`` and on nothing else (``make
+metal-bench-fault`` and the fault ``release_code_1_1``).
+
+- ``pairing`` runs five phases from a core reset. Each moves one flag
+  (early, missing or late ``chip_last``, early or missing ``tap_last``), and
+  every field that follows is checked against the model, which cuts both
+  streams at each flag and replays the tap-set accounting. A core reset then
+  restarts the sources at a tap set, and two slots must come out on their
+  own taps. Given expectations written as if fields never slipped, the run
+  fails in four phases and passes the late ``chip_last`` phase.
+- ``apb`` now gives each reset an edge before its own release (review
+  table, E7). Built as the sign-off's mutant bench it failed from a random
+  start at simulator seeds 1 and 8 of 1 to 12, and passes at seeds 1 to 40
+  after the change. It runs from a random start, as ``pairing`` does.
+- Every run fails on an output beat whose symbol index is past 21 and that
+  is not an error or empty beat. Each hard decision leaves the block as
+  such a beat, so this bounds the index at which the decision unit writes.
+  It fired on an RTL copy with the index shifted by 9.
+- ``wrap`` (``tb/runs_long.txt``, ``make metal-bench-wrap``, outside CI and
+  the sign-off's bench) sends 65,538 one-beat error fields and reads
+  ``STATUS`` at 65,535, 65,536 and 65,538 fields, about 274 fields a second
+  and 4 minutes in all. It failed on an RTL copy whose count saturates.
+
+The eleven sign-off runs take about 19 s together. The sign-off's mutant
+check on the 1.2 copy caught 28 of 30 mutants and 19 of 20 in control
+logic, with the survivors of 1.1 (verification notes, Mutants) and none in
+the changed logic.
+
+The metal change has checks of its own:
+
+- ``make metal-equiv`` runs the two-step proof on the patched RTL, its
+  synthesis and the final 1.2 netlist (16 s). CI runs its first step
+  (``make metal-equiv-rtl``), because CI does not build the 1.1 layout that
+  the second step needs.
+- The patch is proved against the new synthesis at the three changed
+  registers before the layout is touched, and ``make metal-proof-fault``
+  shows that a patch holding the 1.1 value of one bit fails.
+- ``make metal-locality`` checks that every net whose wires changed passes
+  within 150 um of a rewired cell. Its fault target moves one wire of
+  ``chip_data[0]``, over 1,300 um from them.
+
+Still open: the decision unit's read index (``regen_symbol - 1``) cannot be
+seen at the ports and reaches entry 22 between passes, as above.
 
 Not checked
 -----------
