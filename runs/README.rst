@@ -350,3 +350,23 @@ count). Area is placed standard-cell area without fill and taps.
      - 58,118
      - 595,658
      - ``r33_clean_signoff_pass.rst``
+   * - R35
+     - first build of the 1.2 metal change on the 1.1 database, frozen check PASS
+     - +0.700 (flow's extraction)
+     - 0
+     - +0.176
+     - 1 edge over adjusted capacity, with free tracks
+     - 0
+     - 58,118; 0 added, removed, moved or resized
+     -
+     - ``r35_metal_first_build.rst``
+   * - R36
+     - sign-off of the 1.2 layout, every layout, logic and timing group, 22 passed
+     - +0.718
+     - 0
+     - +0.153
+     -
+     - 0
+     - 58,118
+     - 595,658
+     - ``r35_metal_first_build.rst``
