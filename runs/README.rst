@@ -370,3 +370,13 @@ count). Area is placed standard-cell area without fill and taps.
      - 58,118
      - 595,658
      - ``r35_metal_first_build.rst``
+   * - R37
+     - whole sign-off of the 1.2 layout, 32 passed, FAIL on the missing record row
+     - +0.718
+     - 0
+     - +0.153
+     -
+     - 0
+     - 58,118
+     - 595,658
+     - ``r37_metal_signoff.rst``
