@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Finds the registers whose next state differs between two synthesized netlists, and writes the
-logic that turns the old next state into the new one.
+"""Finds the registers whose next state differs between two synthesized netlists, and builds the
+logic that turns the old next state into the new one from nets of the start database.
 
 compare: every input of every register, clock gate and output port is evaluated on random leaf
 values in both netlists, the leaves being paired by RTL register name, macro pin and port. The pins
-whose values differ are changed. For these the command writes a Verilog module whose inputs are the
-leaves of both cones and the old data nets, and whose outputs are the new data nets:
-new = old ^ (new cone ^ old cone). Synthesis onto the spare cell masters then reduces the difference
-to the few gates that it needs.
+whose values differ are changed. The command writes their difference over the leaves of both cones.
 
-edits: reads the mapped module and writes the edit list for the layout script, with each leaf named
-by register, macro pin or port so that the database's own nets can be found.
+cut: finds the fewest nets of the start database's old cones of which each difference is a function,
+on random values biased towards the difference's true cubes, and writes the patch over those nets
+and the old data nets, with both sides of its proof against the new synthesis.
+
+map: maps each output of the patch onto the spare masters and their tied forms, shares equal gates,
+and keeps the combination whose spares lie nearest the changed registers. It writes the edit list
+for the layout script.
 """
 import argparse
 import json
