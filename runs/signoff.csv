@@ -31,3 +31,19 @@ prattle_sic-eco,setup_slack_ns,0.718233
 prattle_sic-eco,synth_cells,40044
 prattle_sic-eco,timed_endpoints,35853
 prattle_sic-eco,wire_length_um,3.15443e+06
+prattle_sic-metal,bench_decision_latency_cycles,6
+prattle_sic-metal,bench_field_cycles,17844
+prattle_sic-metal,bench_rmw_latency_cycles,3
+prattle_sic-metal,cell_area_um2,595658
+prattle_sic-metal,core_area_um2,2.89277e+06
+prattle_sic-metal,die_area_um2,2.96507e+06
+prattle_sic-metal,excepted_endpoints,2361
+prattle_sic-metal,exceptions,13
+prattle_sic-metal,hold_slack_ns,0.153112
+prattle_sic-metal,max_delays_ns,37.82
+prattle_sic-metal,period_ns,12.82
+prattle_sic-metal,power_mw,121.186
+prattle_sic-metal,setup_slack_ns,0.718233
+prattle_sic-metal,synth_cells,39360
+prattle_sic-metal,timed_endpoints,35853
+prattle_sic-metal,wire_length_um,3.15476e+06
