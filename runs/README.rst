@@ -380,3 +380,23 @@ count). Area is placed standard-cell area without fill and taps.
      - 58,118
      - 595,658
      - ``r37_metal_signoff.rst``
+   * - R38
+     - ``make signoff`` of 1.0, 1.1 and 1.2 from a clean checkout, SIGNOFF PASS on all three
+     - +0.718 (1.2, 1.1), +0.724 (1.0)
+     - 0
+     - +0.153
+     -
+     - 0
+     - 58,118 (1.2)
+     - 595,658 (1.2)
+     - ``r38_clean_signoff_three.rst``
+   * - R39
+     - release run ``--release`` of 1.2 on the R38 layout, SIGNOFF PASS, 33 passed
+     - +0.718
+     - 0
+     - +0.153
+     -
+     - 0
+     - 58,118
+     - 595,658
+     - ``r38_clean_signoff_three.rst``
