@@ -25,7 +25,11 @@ read_rtl -top $top {*}$::env(RTL_SOURCES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1 -min_bits 8
+# A build that takes over another netlist's clock tree turns automatic gating off, so that its
+# registers keep the clock roots they have there.
+if {![info exists ::env(SYNTH_CLOCK_GATING)] || $::env(SYNTH_CLOCK_GATING)} {
+    set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1 -min_bits 8
+}
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
 
 # CONSTRAINTS

@@ -9,7 +9,7 @@ METAL_ROUTER_OPTIONS := tools/metal_router_options.tcl
 # SYNTHESIS
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth.md5
 	@mkdir -p $(@D)
-	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_SOURCES="$(SOURCES)" \
+	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_SOURCES="$(SOURCES)" $(if $(SYNTH_CLOCK_GATING),SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING)) \
 	SLOW_LIB=$(SLOW_LIB) MACRO_LIB=$(MACRO_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	MACRO_LEF=$(MACRO_LEF) FUNC_SDC=constraints/func.sdc \
 	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
