@@ -49,11 +49,7 @@ Method
 - The clock tree stage runs the functional repair and the shift-mode hold
   repair in two sessions. The hold buffers are numbered in order of creation,
   so the first 1,301 belong to the functional session and the last 7,989 to
-  the shift session, as the two logs count them::
-
-      cts.log:         [INFO RSZ-0032] Inserted 1301 hold buffers.
-      hold_shift.log:  [INFO RSZ-0032] Inserted 7989 hold buffers.
-
+  the shift session, as the two session logs count them (1,301 and 7,989).
   The script fails if the two counts do not add up to the stage's hold
   buffers in the DEF (9,290).
 
@@ -431,10 +427,8 @@ functional logic. 2.22 mW of their 2.67 mW is on the paths of the
 Resizing does not add cells. The route stage left 3,973 existing cells on
 another master (2,604 larger, 459 smaller, 910 of the same area), and these
 cells draw 5.01 mW now. Its log counts every resize, including those of cells
-that it added itself::
-
-    [INFO RSZ-0040] Inserted 1804 buffers.
-    [INFO RSZ-0051] Resized 12415 instances: 9243 up, 0 up match, 3172 down, 0 VT
+that it added itself: 1,804 buffers inserted and 12,415 cells resized (9,243
+up, 3,172 down).
 
 The clock tree stage resized 1,037 cells (1.04 mW now).
 
