@@ -128,6 +128,7 @@ ci:
 	$(MAKE) check early equiv equiv-fault mutant-proofs mutant-proofs-fault
 	$(MAKE) ci-eco
 	$(MAKE) ci-metal
+	$(MAKE) ci-lp
 
 clean:
 	rm -rf $(BUILD)
@@ -136,3 +137,10 @@ include flow/views.mk
 include flow/integration.mk
 include eco/eco.mk
 include eco/metal/metal.mk
+include lp/lp.mk
+include lp/checks.mk
+include lp/correlate/correlate.mk
+include lp/power.mk
+include lp/proof/proof.mk
+include tools/lp_equiv.mk
+include tools/lp_models.mk

@@ -94,9 +94,11 @@ $(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).def flow/clock_report.tcl c
 	test -f $@
 
 # SIGN-OFF
-# Rebuilds every stage that is out of date, from synthesis to the GDS and the views, first of release
-# 1.0 and then of the release 1.1 ECO on its database, runs the project's own checks on both layouts
-# and the sign-off command on both configurations. The hand-off views of 1.1 are in build/eco11/views.
+# Rebuilds every stage that is out of date, from synthesis to the GDS and the views: release 1.0, the
+# 1.1 ECO on its database, the 1.2 metal change on that one, and release 1.3 in a build of its own on
+# the 1.2 floorplan. It runs the project's own checks on the four layouts and the sign-off command on
+# the four configurations. The hand-off views are in build/flow/views, build/eco11/views,
+# build/eco12/views and build/lp13/views.
 # SIGNOFF_OPTIONS passes options to the sign-off command, such as --record after a change that moves
 # the recorded figures.
 SIGNOFF_OPTIONS ?=
@@ -106,12 +108,15 @@ signoff:
 	$(MAKE) gds views final-picture feed-points
 	$(MAKE) eco-gds eco-views eco-tables
 	$(MAKE) metal-gds metal-views metal-tables
+	$(MAKE) lp-gds lp-views
 	status=0; \
 	$(MAKE) -k check equiv clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault xcheck xcheck-fault \
 	  views-check views-check-fault macro-slots macro-slots-fault || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k metal-checks || status=1; \
+	$(MAKE) -k lp-checks || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/$(DESIGN)-metal.toml $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/$(DESIGN)-lp.toml $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status

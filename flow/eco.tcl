@@ -124,7 +124,7 @@ proc split_clock_leaves {bound} {
 # 5% net derate. The setup margin covers the difference between these parasitics and the sign-off
 # extraction, which left one builder path 0.13 ns short after a repair without margin.
 set eco_nets [eco_round {
-    split_clock_leaves 0.20
+    if {![info exists ::env(ECO_CLOCK_SPLIT)] || $::env(ECO_CLOCK_SPLIT)} { split_clock_leaves 0.20 }
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -hold -hold_margin 0.05
     repair_timing -setup -setup_margin 0.15
