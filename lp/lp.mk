@@ -93,20 +93,31 @@ $(LP_BUILD)/route/$(DESIGN).odb: $(LP_BUILD)/stamps/route.md5
 	cat $(@D)/figures.txt
 
 # The ECO rounds on extracted wires are those of 1.0, without new clock leaf buffers, because the tree
-# already holds 1.2's and another one would move its sinks off 1.2's arrival.
-$(LP_BUILD)/stamps/eco_func.md5: $(LP_BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl constraints/func.sdc FORCE
+# already holds 1.2's and another one would move its sinks off 1.2's arrival. A second functional round
+# mends the slew misses that the first left after its last reroute, and the shift round comes last.
+LP_ECO_COMMON = flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl
+
+$(LP_BUILD)/stamps/eco_func.md5: $(LP_BUILD)/route/$(DESIGN).odb $(LP_ECO_COMMON) constraints/func.sdc FORCE
 	$(stamp)
 
 $(LP_BUILD)/eco_func/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_func.md5
 	@mkdir -p $(@D)
 	ECO_FROM=route ECO_TO=eco_func ECO_SDC=constraints/func.sdc ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
 
-$(LP_BUILD)/stamps/eco.md5: $(LP_BUILD)/eco_func/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl constraints/shift.sdc FORCE
+$(LP_BUILD)/stamps/eco_limits.md5: $(LP_BUILD)/eco_func/$(DESIGN).odb $(LP_ECO_COMMON) constraints/func.sdc FORCE
+	$(stamp)
+
+$(LP_BUILD)/eco_limits/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_limits.md5
+	@mkdir -p $(@D)
+	ECO_FROM=eco_func ECO_TO=eco_limits ECO_SDC=constraints/func.sdc ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
+	cat $(@D)/figures.txt
+
+$(LP_BUILD)/stamps/eco.md5: $(LP_BUILD)/eco_limits/$(DESIGN).odb $(LP_ECO_COMMON) constraints/shift.sdc FORCE
 	$(stamp)
 
 $(LP_BUILD)/eco/$(DESIGN).odb: $(LP_BUILD)/stamps/eco.md5
 	@mkdir -p $(@D)
-	ECO_FROM=eco_func ECO_TO=eco ECO_SDC=constraints/shift.sdc ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
+	ECO_FROM=eco_limits ECO_TO=eco ECO_SDC=constraints/shift.sdc ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
 
 # FILL, GDS AND VIEWS
 # The 1.0 rules in a sub-make, with the ECO database marked as old.

@@ -4,6 +4,37 @@ load_stage grid $::env(FUNC_SDC)
 set reports $build/place
 file mkdir $reports
 
+# PINS OF 1.2
+# The pin placer of the floorplan stage orders the pins of a group by the netlist it sees, so 1.3's
+# synthesis would move them. Every signal pin takes its 1.2 shape and place instead.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set channel [open $::env(LP_SINKS_DEF)]
+set in_pins 0
+set statement ""
+set moved_pins 0
+while {[gets $channel line] >= 0} {
+    if {[string match "PINS *" $line]} { set in_pins 1; continue }
+    if {[string match "END PINS*" $line]} break
+    if {!$in_pins} continue
+    if {[regexp {^\s*- } $line]} { set statement $line } else { append statement " " $line }
+    if {![regexp {;\s*$} $line] || [string match "*+ SPECIAL*" $statement]} continue
+    if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+        $statement -> name layer x1 y1 x2 y2 status x y]} {
+        error "pin statement not read: $statement"
+    }
+    set bterm [$block findBTerm [string map {\\ {}} $name]]
+    if {$bterm eq "NULL"} { error "1.2 pin $name is not a port of 1.3" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [string map {PLACED PLACED FIXED FIRM} $status]
+    incr moved_pins
+}
+close $channel
+puts "pins placed as in 1.2: $moved_pins"
+if {$moved_pins != 305} { error "$moved_pins signal pins read from $::env(LP_SINKS_DEF), not 305" }
+
 # SINKS AND TREE AT THEIR 1.2 PLACES
 # The chip clocks its neighbours by 1.2's insertion delays, so 1.3 takes over 1.2's clock tree. Every
 # register, clock gate and clock mux keeps its place in the 1.2 final layout, and the tree cells are
