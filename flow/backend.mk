@@ -97,7 +97,8 @@ $(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).def flow/clock_report.tcl c
 # Rebuilds every stage that is out of date, from synthesis to the GDS and the views: release 1.0, the
 # 1.1 ECO on its database, the 1.2 metal change on that one, and release 1.3 in a build of its own on
 # the 1.2 floorplan. It runs the project's own checks on the four layouts and the sign-off command on
-# the four configurations. The hand-off views are in build/flow/views, build/eco11/views,
+# the four configurations. 1.3 is built beside the checks and sign-off runs of the earlier three, and
+# its log is build/lp13-build.log. The hand-off views are in build/flow/views, build/eco11/views,
 # build/eco12/views and build/lp13/views.
 # SIGNOFF_OPTIONS passes options to the sign-off command, such as --record after a change that moves
 # the recorded figures.
@@ -108,15 +109,18 @@ signoff:
 	$(MAKE) gds views final-picture feed-points
 	$(MAKE) eco-gds eco-views eco-tables
 	$(MAKE) metal-gds metal-views metal-tables
-	$(MAKE) lp-gds lp-views
 	status=0; \
+	{ $(MAKE) lp-gds lp-views > build/lp13-build.log 2>&1; echo $$? > build/lp13-build.status; } & \
 	$(MAKE) -k check equiv clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault xcheck xcheck-fault \
 	  views-check views-check-fault macro-slots macro-slots-fault || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k metal-checks || status=1; \
-	$(MAKE) -k lp-checks || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/$(DESIGN)-metal.toml $(SIGNOFF_OPTIONS) || status=1; \
+	wait; \
+	tail -5 build/lp13-build.log; \
+	[ "$$(cat build/lp13-build.status 2>/dev/null)" = 0 ] || { echo "make signoff: the 1.3 build failed, see build/lp13-build.log"; exit 1; }; \
+	$(MAKE) -k lp-checks || status=1; \
 	signoff run signoff/$(DESIGN)-lp.toml $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status

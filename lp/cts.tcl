@@ -15,6 +15,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source lp/clock_tree.tcl
 set clone [connect_clock_tree $::env(LP_SINKS_DEF)]
 
+# A macro gate drives the macro's clk0 pin, whose load took the smallest gate past the clock slew
+# limit at the typical corner in shift, so each gets the strongest size.
+foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    [[[[$macro findITerm clk0] getNet] getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+}
+
 # LONE CLOCK NETS
 # The gates that synthesis added for 1.3 have no 1.2 subtree, and every register must be clocked
 # through a tree cell, so each of their nets gets one buffer. A macro gate drives its macro over a few

@@ -64,9 +64,13 @@ $(LP_BUILD)/grid/$(DESIGN).odb: lp-grid
 # The registers, clock gates, clock muxes and clock tree take their places from the 1.2 final layout.
 LP_SINKS_DEF := build/eco12/final/$(DESIGN).def
 
-$(LP_BUILD)/stamps/place.md5: $(LP_BUILD)/grid/$(DESIGN).odb $(LP_COMMON) lp/place.tcl lp/clock_tree.tcl flow/scan.tcl flow/congestion_map.py $(LP_SINKS_DEF) \
+# The 1.2 DEF is stamped by content without a rule, so that building 1.3 never walks the 1.2 chain.
+lp_stamp = @mkdir -p $(@D); md5sum $(filter-out FORCE,$^) $(LP_SINKS_DEF) > $@.new || { rm -f $@.new; exit 1; }; \
+  cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(LP_BUILD)/stamps/place.md5: $(LP_BUILD)/grid/$(DESIGN).odb $(LP_COMMON) lp/place.tcl lp/clock_tree.tcl flow/scan.tcl flow/congestion_map.py \
   constraints/func.sdc constraints/shift.sdc FORCE
-	$(stamp)
+	$(lp_stamp)
 
 $(LP_BUILD)/place/$(DESIGN).odb: $(LP_BUILD)/stamps/place.md5
 	@mkdir -p $(@D)
@@ -74,8 +78,8 @@ $(LP_BUILD)/place/$(DESIGN).odb: $(LP_BUILD)/stamps/place.md5
 	python3 flow/congestion_map.py $(@D)/congestion.rpt --def $(@D)/$(DESIGN).def --macro-lef $(MACRO_LEF) --out $(@D)
 	cat $(@D)/figures.txt
 
-$(LP_BUILD)/stamps/cts.md5: $(LP_BUILD)/place/$(DESIGN).odb $(LP_COMMON) lp/cts.tcl lp/clock_tree.tcl $(LP_SINKS_DEF) lp/hold_shift.tcl constraints/func.sdc constraints/shift.sdc FORCE
-	$(stamp)
+$(LP_BUILD)/stamps/cts.md5: $(LP_BUILD)/place/$(DESIGN).odb $(LP_COMMON) lp/cts.tcl lp/clock_tree.tcl lp/hold_shift.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(lp_stamp)
 
 $(LP_BUILD)/cts/$(DESIGN).odb: $(LP_BUILD)/stamps/cts.md5
 	@mkdir -p $(@D)

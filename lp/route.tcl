@@ -20,6 +20,40 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 if {$::lp_route_setup_repair} { repair_timing -setup -setup_margin $::lp_route_setup_margin }
 repair_timing -hold -hold_margin $::lp_route_hold_margin
+
+# MACRO TIES
+# The setup repair can rebuild a tied macro input into a buffered net, whose slew at the pin then
+# passes the 0.5 ns bound of the floorplan notes. Every tied input of a macro gets a tie cell of its own
+# beside the pin, as after the floorplan.
+set block [ord::get_db_block]
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set retied 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[string match {addr1*} $pin] || $pin eq "clk1"} {
+            set output LO
+        } elseif {[string match {wmask0*} $pin] || $pin eq "csb1"} {
+            set output HI
+        } else {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [string match *conb* [[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+        set tie [odb::dbInst_create $block $tie_master "[$macro getName]_tie_$retied"]
+        set box [$iterm getBBox]
+        $tie setLocation [$box xMin] [$box yMin]
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block "[$macro getName]_tie_net_$retied"]
+        $iterm disconnect
+        $iterm connect $tie_net
+        [$tie findITerm $output] connect $tie_net
+        incr retied
+    }
+}
+puts "macro inputs tied again: $retied"
+
 detailed_placement
 global_route -end_incremental
 
