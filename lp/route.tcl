@@ -40,7 +40,7 @@ foreach macro [$block getInsts] {
             continue
         }
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [string match *conb* [[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [string match *conb* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
         set tie [odb::dbInst_create $block $tie_master "[$macro getName]_tie_$retied"]
         set box [$iterm getBBox]
         $tie setLocation [$box xMin] [$box yMin]
