@@ -8,6 +8,8 @@ and rows C1 to C4 from later changes to configuration, resets, clocking and
 output framing. Rows E1 on came from release 1.1, which changes the error
 counts, and rows M1 to M5 from the review of release 1.2, a metal-only
 change on the 1.1 layout. Row E8 is a fault of release 1.1 that 1.2 fixes.
+Rows P1 to P7 came from the review of release 1.3, the low-power layout of
+the 1.2 function.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +319,71 @@ change on the 1.1 layout. Row E8 is a fault of release 1.1 that 1.2 fixes.
        1.1 register and guard. The patch step stops if the two syntheses
        differ in any register input.
      - sign-off ``equiv`` of ``prattle_sic-metal``; ``make metal-equiv``
+   * - P1
+     - A shallower or new clock tree moves the insertion delay at the port
+       registers. The integration notes tell the chip to clock each
+       neighbour by 1.2's insertion, so a 1.6 ns earlier tree costs the chip
+       that much of the west input budget, and the block's own sign-off still
+       passes because its budgets follow the new tree.
+     - serious
+     - Release 1.3 takes over 1.2's clock tree cell for cell, with every
+       register, gate and clock mux at its 1.2 place, and synthesis adds no
+       clock gates of its own, so that every register keeps its 1.2 clock
+       root. For each clock, mode and corner of the clock table the mean
+       insertion must stay within 20 ps of 1.2's and the largest offset must
+       not grow. The core clock in ``func`` meets both. The APB clock in
+       ``func`` and the core clock in ``shift`` at ``ss_100C_1v60`` do not;
+       they are open items (verification notes, Open items).
+     - ``make lp-clock-table-check`` and its fault target; trials R42, clean
+       run R43
+   * - P2
+     - A moved macro row moves the met5 straps and their end points, so the
+       chip's 1.2 power joins would miss them while 1.3 signs off IR drop at
+       joins that do not exist.
+     - serious
+     - The ten macro positions and the power grid are 1.2's. 1.3 includes the
+       committed feed points with a rebuilt entry against its own.
+     - sign-off ``rebuilt``; ``make lp-macro-positions`` and its fault target
+   * - P3
+     - Dropping macro selects on idle cycles saves nothing, because the
+       macro's Liberty charges its clock energy on every ``clk0`` edge.
+     - serious
+     - Each macro's ``clk0`` is gated in ``sic_sram`` on the cycles that select
+       it. The gate is a sink of the register tree, hung one level above the
+       macro's 1.2 leaf. The floorplan notes give the measured read-path
+       offsets, whose worst is 0.062 ns over the budget's allowance.
+     - power breakdown R40 and sign-off power of R43; ``make clock-offsets``
+       on the 1.3 layout
+   * - P4
+     - A gating enable could change a port or a register read in a case
+       that no testbench run reaches, under the same ``ID``.
+     - serious
+     - ``sic_sram`` is the only changed unit, and it is proved equal to its 1.2
+       form by k-induction, with the macro by two models. With the kit's
+       model, which drives x on ``dout0`` after an unselected edge, 1.3 gives
+       every word that 1.2 gives and holds the last word where 1.2 gives x.
+     - ``make lp-proof``, ``lp-proof-fault``, ``lp-proof-models``, in CI
+   * - P5
+     - 1.3's settings read through a file with 1.0 defaults would move the
+       shipped 1.1 and 1.2 layouts while a check of the 1.0 DEF still passes.
+     - serious
+     - 1.3's settings stand in ``lp/``, which no earlier stage reads. The
+       synthesis script and the ECO script gained a switch whose default is
+       the earlier behaviour. The final DEFs of 1.0, 1.1 and 1.2 must equal
+       R38's byte for byte.
+     - ``make lp-earlier-defs`` and its fault target in ``make signoff``
+   * - P6
+     - A new placement restitches the scan chains, so ``scan_out`` differs
+       from 1.2 in shift.
+     - minor
+     - The drop-in promise is for ``func``. The chains stay eight and
+       balanced, and the chip generates its scan patterns again for 1.3.
+     - ``make scan-shift`` on the 1.3 layout
+   * - P7
+     - The 0.3 ns shift hold margin covers scan-in paths that lost about
+       0.2 ns at extraction. Trimming it spends hold at the fast corner.
+     - minor
+     - The correlation R41 traced the loss to route-stage edits of the shift
+       repair's cells, with the wire model within 0.034 ns. 1.3 keeps the
+       shift hold buffers from those edits and repairs shift hold at 0.1 ns.
+     - R41; hold at ``ff_n40C_1v95`` in both modes at the sign-off of R43

@@ -515,8 +515,57 @@ met2, at about seven times met3's resistance, and can pass the clock slew
 limit at the typical corner (R17). The ECO gives such far sinks a buffer of
 their own (R18).
 
-The macro clocks are not gated. ``csb0`` already stops every access, and a
-gate would add its delay to the half-cycle path.
+In releases 1.0 to 1.2 the macro clocks are not gated. ``csb0`` already stops
+every access, and a gate would add its delay to the half-cycle path. The
+macro's Liberty, however, charges its clock energy on every ``clk0`` edge,
+selected or not, about 1.5 mW a macro (R40).
+
+Release 1.3 gates each macro's ``clk0`` in ``sic_sram`` with the project's
+clock gate, enabled by the wrapper's select and opened by ``scan_en`` in
+shift. The gate sits beside its macro and stays a sink of the register tree.
+The tree builder would balance the gate's clock pin with the flops, so that
+``clk0`` trailed them by the gate's delay, and the 1.3 flow hangs each gate
+one level above its macro's 1.2 leaf instead. ``make clock-offsets`` on the
+1.3 layout measures ``clk0`` against the capture flops, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - ``ss_100C_1v60``
+     - ``tt_025C_1v80``
+     - ``ff_n40C_1v95``
+   * - ``u_res_a0_b0``, ``u_res_a0_b1``
+     - +0.021 to +0.043
+     - +0.014 to +0.026
+     - +0.023 to +0.031
+   * - ``u_res_a1_b0``, ``u_res_a1_b1``
+     - +0.195 to +0.212
+     - +0.123 to +0.131
+     - +0.087 to +0.093
+   * - ``u_res_a2_b0``, ``u_res_a2_b1``
+     - +0.051 to +0.185
+     - +0.033 to +0.112
+     - +0.040 to +0.088
+   * - ``u_res_a3_b0``, ``u_res_a3_b1``
+     - +0.118 to +0.177
+     - +0.070 to +0.093
+     - +0.054 to +0.064
+   * - ``u_chan_b0``
+     - +0.096 to +0.116
+     - +0.061 to +0.078
+     - +0.054 to +0.066
+   * - ``u_chan_b1``
+     - +0.150 to +0.170
+     - +0.079 to +0.096
+     - +0.072 to +0.084
+
+The worst offset, 0.212 ns on the A1 bank at the slow corner, is 0.068 ns
+later than 1.2's and 0.062 ns over the 0.15 ns that the half-cycle read
+budget below sets aside. The sign-off times these paths on its own
+extraction, and they meet setup in 1.3 (R43), so the budget's other terms
+carry the difference. A gate hung two levels up would arrive about 0.1 ns
+early instead.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``sic_clock_gate``,
 placed beside the registers they drive: one per signature buffer and

@@ -411,6 +411,48 @@ chains and the clock tree are those of 1.1. The hand-off views of 1.2 come
 from its layout (``build/eco12/views``, ``make metal-views``) and are the
 ones to integrate.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new placement and route of the 1.2 function that draws less
+power. Its ports, registers and ``ID`` (0x5349_4312) behave exactly as 1.2's
+in ``func``, so firmware cannot tell the two apart, and 1.2 and 1.3 differ
+only in layout and power. Its outline, pins, pin order, power straps, macro
+positions and feed points are 1.2's, and the chip can put it in any of its
+three slots in place of 1.2 with no change to pins or power joins.
+
+- Each macro's clock is gated in its wrapper, and the clock tree is 1.2's,
+  cell for cell and at the same places. The clock table above holds for 1.3
+  for ``core_clk`` in ``func``. ``apb_clk`` reaches the APB port registers
+  up to 57 ps earlier than in 1.2 at ``ss_100C_1v60`` (30 ps at
+  ``tt_025C_1v80``), and ``core_clk`` in ``shift`` 26 ps earlier at
+  ``ss_100C_1v60``; the verification notes list both as open items. A chip
+  that times its APB fabric or its scan paths against 1.2's insertion must
+  allow for these offsets.
+- The scan chains are stitched again on the new placement. They stay eight
+  and balanced, but ``scan_out`` differs from 1.2 in ``shift``, so the chip
+  generates its scan patterns again for 1.3.
+- Release 1.3 holds no spare cells, so a later metal-only change must start
+  from 1.2.
+- The hand-off views of 1.3 are in ``build/lp13/views`` (``make lp-views``),
+  beside those of 1.2 in ``build/eco12/views``.
+
+Power for the chip's budget, at the workload and ``tt_025C_1v80`` with the
+specification's 6 mW a macro (sign-off power check of R43):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - one instance
+     - three instances
+   * - 1.2
+     - 121.19 mW
+     - 363.6 mW
+   * - 1.3
+     - LP_POWER_ONE mW
+     - LP_POWER_THREE mW
+
 Spare cells
 -----------
 

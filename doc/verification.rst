@@ -269,6 +269,46 @@ The metal change has checks of its own:
 Still open: the decision unit's read index (``regen_symbol - 1``) cannot be
 seen at the ports and reaches entry 22 between passes, as above.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 function on a new layout, and its testbench is the
+1.2 testbench with the same runs. Only ``sic_sram`` changes, and the top
+level passes ``scan_en`` to its ten instances.
+
+- ``make lp-proof`` proves the 1.3 wrapper equal to the 1.2 wrapper from
+  power-up by k-induction on the open prover, in ``func``, ``shift`` and with
+  ``scan_en`` free, at ``rdata`` and in the stored words. The macro is
+  modelled twice: as the testbench's model, where both wrappers are equal,
+  and as the kit's model, which drives x on ``dout0`` after every edge, where
+  1.3 gives every word that 1.2 gives and keeps the last word where 1.2
+  gives x. Two cover tasks show that both cases are reached.
+  ``make lp-proof-fault`` opens the gate only on writes and must fail with a
+  counterexample, and ``make lp-proof-models`` holds both proof models to
+  the testbench's and the kit's over 160,000 random words. The equivalence
+  tool does not prove the wrapper (tools notes).
+- The sign-off's ``equiv`` check proves the final netlist against the
+  synthesis of the patched RTL.
+- ``make lp-own-checks`` holds the macro positions and the port-register
+  clock table to 1.2's and the final DEFs of 1.0, 1.1 and 1.2 to R38's, each
+  with a fault target that must fail.
+- Scan shift, the four-state reset check, clocks, views and macro slots run
+  on the 1.3 layout as on the others (``make lp-checks``).
+
+Open items of 1.3, each also a row of ``tb/pending``:
+
+- The port-register clock table misses 1.2's for ``apb_clk`` in ``func``
+  (mean 57 ps early at ``ss_100C_1v60``, 30 ps at ``tt_025C_1v80``, largest
+  offsets up to 17 ps larger) and for ``core_clk`` in ``shift`` at
+  ``ss_100C_1v60`` (mean 26 ps early). The tree is 1.2's cell for cell, and
+  the APB branch's insertion moved by up to 90 ps between trials with the
+  same tree (R42), so its wires rather than its cells set the difference.
+  No fix was found that holds across trials.
+- The wrapper proof does not cover the top level. Reading the RTL, no
+  register captures ``rdata`` in a cycle after an unselected edge, so the
+  held word that the kit's model tells apart never reaches a register, but
+  no block-level proof of 1.3 against 1.2 was run.
+
 Not checked
 -----------
 

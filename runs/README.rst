@@ -400,3 +400,34 @@ count). Area is placed standard-cell area without fill and taps.
      - 58,118
      - 595,658
      - ``r38_clean_signoff_three.rst``
+   * - R40
+     - power breakdown of the 1.2 layout from the sign-off's power check, 121.19 mW
+     -
+     -
+     -
+     -
+     -
+     - 58,118 (1.2)
+     -
+     - ``r40_power_breakdown_1_2.rst``
+   * - R41
+     - correlation of the shift hold and route setup margins on the 1.0 layout
+     - +0.804 (trial)
+     - 0
+     - +0.160 (trial)
+     -
+     - 0
+     - 54,083 (trial)
+     - 562,959 (trial)
+     - ``r41_margin_correlation.rst``
+   * - R42
+     - 1.3 layout trials t1 to t14, 108.45 to 112.02 mW
+     - +0.571 (t14)
+     - 0
+     - +0.126 (t14)
+     -
+     - 0
+     -
+     -
+     - ``r42_low_power_trials.rst``
+
