@@ -335,7 +335,7 @@ the 1.2 function.
        ``func`` and the core clock in ``shift`` at ``ss_100C_1v60`` do not;
        they are open items (verification notes, Open items).
      - ``make lp-clock-table-check`` and its fault target; trials R42, clean
-       run R43
+       run R44
    * - P2
      - A moved macro row moves the met5 straps and their end points, so the
        chip's 1.2 power joins would miss them while 1.3 signs off IR drop at
@@ -351,8 +351,8 @@ the 1.2 function.
      - Each macro's ``clk0`` is gated in ``sic_sram`` on the cycles that select
        it. The gate is a sink of the register tree, hung one level above the
        macro's 1.2 leaf. The floorplan notes give the measured read-path
-       offsets, whose worst is 0.062 ns over the budget's allowance.
-     - power breakdown R40 and sign-off power of R43; ``make clock-offsets``
+       offsets, whose worst is 0.086 ns over the budget's allowance.
+     - power breakdown R40 and sign-off power of R44; ``make clock-offsets``
        on the 1.3 layout
    * - P4
      - A gating enable could change a port or a register read in a case
@@ -386,4 +386,4 @@ the 1.2 function.
      - The correlation R41 traced the loss to route-stage edits of the shift
        repair's cells, with the wire model within 0.034 ns. 1.3 keeps the
        shift hold buffers from those edits and repairs shift hold at 0.1 ns.
-     - R41; hold at ``ff_n40C_1v95`` in both modes at the sign-off of R43
+     - R41; hold at ``ff_n40C_1v95`` in both modes at the sign-off of R44

@@ -536,36 +536,36 @@ one level above its macro's 1.2 leaf instead. ``make clock-offsets`` on the
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``u_res_a0_b0``, ``u_res_a0_b1``
-     - +0.021 to +0.043
-     - +0.014 to +0.026
-     - +0.023 to +0.031
+     - +0.037 to +0.056
+     - +0.037 to +0.048
+     - +0.036 to +0.043
    * - ``u_res_a1_b0``, ``u_res_a1_b1``
-     - +0.195 to +0.212
-     - +0.123 to +0.131
-     - +0.087 to +0.093
+     - +0.222 to +0.236
+     - +0.142 to +0.149
+     - +0.102 to +0.106
    * - ``u_res_a2_b0``, ``u_res_a2_b1``
-     - +0.051 to +0.185
-     - +0.033 to +0.112
-     - +0.040 to +0.088
+     - +0.006 to +0.126
+     - +0.022 to +0.097
+     - +0.032 to +0.083
    * - ``u_res_a3_b0``, ``u_res_a3_b1``
-     - +0.118 to +0.177
-     - +0.070 to +0.093
-     - +0.054 to +0.064
+     - +0.141 to +0.165
+     - +0.095 to +0.103
+     - +0.069 to +0.075
    * - ``u_chan_b0``
-     - +0.096 to +0.116
-     - +0.061 to +0.078
-     - +0.054 to +0.066
+     - +0.145 to +0.170
+     - +0.099 to +0.118
+     - +0.077 to +0.091
    * - ``u_chan_b1``
-     - +0.150 to +0.170
-     - +0.079 to +0.096
-     - +0.072 to +0.084
+     - +0.055 to +0.080
+     - +0.045 to +0.064
+     - +0.054 to +0.068
 
-The worst offset, 0.212 ns on the A1 bank at the slow corner, is 0.068 ns
-later than 1.2's and 0.062 ns over the 0.15 ns that the half-cycle read
+The worst offset, 0.236 ns on the A1 bank at the slow corner, is 0.092 ns
+later than 1.2's and 0.086 ns over the 0.15 ns that the half-cycle read
 budget below sets aside. The sign-off times these paths on its own
-extraction, and they meet setup in 1.3 (R43), so the budget's other terms
-carry the difference. A gate hung two levels up would arrive about 0.1 ns
-early instead.
+extraction, and they meet setup in 1.3 (R44), so the budget's other terms
+carry the difference. The figures are those of the layout that R44 rebuilt
+(trial t15 of R42, the same flow).
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``sic_clock_gate``,
 placed beside the registers they drive: one per signature buffer and

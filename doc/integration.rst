@@ -423,10 +423,11 @@ three slots in place of 1.2 with no change to pins or power joins.
 
 - Each macro's clock is gated in its wrapper, and the clock tree is 1.2's,
   cell for cell and at the same places. The clock table above holds for 1.3
-  for ``core_clk`` in ``func``. ``apb_clk`` reaches the APB port registers
-  up to 57 ps earlier than in 1.2 at ``ss_100C_1v60`` (30 ps at
-  ``tt_025C_1v80``), and ``core_clk`` in ``shift`` 26 ps earlier at
-  ``ss_100C_1v60``; the verification notes list both as open items. A chip
+  for ``core_clk`` in ``func`` (means within 15 ps, largest offsets below
+  1.2's). ``apb_clk`` reaches the APB port registers 29 ps earlier than in
+  1.2 at ``ss_100C_1v60``, with the largest offset 21 ps above 1.2's, and
+  ``core_clk`` in ``shift`` 34 ps earlier at ``ss_100C_1v60`` and 21 ps at
+  ``tt_025C_1v80``; the verification notes list these as open items. A chip
   that times its APB fabric or its scan paths against 1.2's insertion must
   allow for these offsets.
 - The scan chains are stitched again on the new placement. They stay eight
@@ -438,7 +439,7 @@ three slots in place of 1.2 with no change to pins or power joins.
   beside those of 1.2 in ``build/eco12/views``.
 
 Power for the chip's budget, at the workload and ``tt_025C_1v80`` with the
-specification's 6 mW a macro (sign-off power check of R43):
+specification's 6 mW a macro (sign-off power check of R44):
 
 .. list-table::
    :header-rows: 1

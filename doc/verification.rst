@@ -298,12 +298,12 @@ level passes ``scan_en`` to its ten instances.
 Open items of 1.3, each also a row of ``tb/pending``:
 
 - The port-register clock table misses 1.2's for ``apb_clk`` in ``func``
-  (mean 57 ps early at ``ss_100C_1v60``, 30 ps at ``tt_025C_1v80``, largest
-  offsets up to 17 ps larger) and for ``core_clk`` in ``shift`` at
-  ``ss_100C_1v60`` (mean 26 ps early). The tree is 1.2's cell for cell, and
-  the APB branch's insertion moved by up to 90 ps between trials with the
-  same tree (R42), so its wires rather than its cells set the difference.
-  No fix was found that holds across trials.
+  (mean 29 ps early at ``ss_100C_1v60``, largest offsets 12 to 23 ps larger
+  at all three corners) and for ``core_clk`` in ``shift`` (mean 34 ps early
+  at ``ss_100C_1v60``, 21 ps at ``tt_025C_1v80``). The tree is 1.2's cell for
+  cell, and the insertion moved by up to 90 ps between trials with the same
+  tree cells (R42), so the wires rather than the cells set the difference.
+  No setting was found that holds across trials.
 - The wrapper proof does not cover the top level. Reading the RTL, no
   register captures ``rdata`` in a cycle after an unselected edge, so the
   held word that the kit's model tells apart never reaches a register, but

@@ -147,7 +147,7 @@ Trials
   0.579 ns of slew against 0.5 ns. The own clock check of t12 read 152.9 ps
   at one macro ``clk0`` in ``shift`` at the typical corner, against 150 ps.
   The route stage now gives every tied macro input a tie cell of its own,
-  and each macro gate is ``sdlclkp_4`` (t15 and the clean run).
+  and each macro gate is ``sdlclkp_4`` (t15 and R44).
 
 Not checked
 -----------
