@@ -122,11 +122,12 @@ lp-clock-table-check: $(LP_TABLE_DIR)/clock_table.csv lp/clock_table_1_2.csv
 	@echo "lp-clock-table-check: pass, $(words $(LP_TABLE_ROWS)) rows against lp/clock_table_1_2.csv"
 
 # The broken copies of the 1.2 table have the mean of one row 30 ps later, that row left out, and its
-# mean unreadable. Each must fail on that row alone.
+# mean unreadable. Each is held against the true 1.2 table, so that the result does not rest on the
+# 1.3 layout, and must fail on that row alone.
 LP_FAULT_ROW := core_clk,func,ss_100C_1v60
 LP_FAULT_LABEL := core_clk func ss_100C_1v60
 
-lp-clock-table-fault: $(LP_TABLE_DIR)/clock_table.csv lp/clock_table_1_2.csv
+lp-clock-table-fault: lp/clock_table_1_2.csv
 	@mkdir -p $(LP_FAULT_DIR)
 	awk -F, -v OFS=, -v row=$(LP_FAULT_ROW) '$$1 "," $$2 "," $$3 == row { $$5 = sprintf("%.1f", $$5 + 30) } { print }' \
 	  lp/clock_table_1_2.csv > $(LP_FAULT_DIR)/shifted_mean.csv
@@ -134,7 +135,7 @@ lp-clock-table-fault: $(LP_TABLE_DIR)/clock_table.csv lp/clock_table_1_2.csv
 	sed 's/^\($(LP_FAULT_ROW),[0-9]*\),[0-9.]*,/\1,n\/a,/' lp/clock_table_1_2.csv > $(LP_FAULT_DIR)/unreadable_mean.csv
 	for table in shifted_mean missing_row unreadable_mean; do \
 	  ! cmp -s lp/clock_table_1_2.csv $(LP_FAULT_DIR)/$$table.csv || exit 1; \
-	  ! $(call lp_table_compare,$(LP_FAULT_DIR)/$$table.csv,$<) > $(LP_FAULT_DIR)/$$table.rpt || exit 1; \
+	  ! $(call lp_table_compare,$(LP_FAULT_DIR)/$$table.csv,lp/clock_table_1_2.csv) > $(LP_FAULT_DIR)/$$table.rpt || exit 1; \
 	  grep "CLOCK TABLE FAIL" $(LP_FAULT_DIR)/$$table.rpt; \
 	  ! grep "CLOCK TABLE FAIL" $(LP_FAULT_DIR)/$$table.rpt | grep -v "$(LP_FAULT_LABEL)\|line [0-9]* is not a row of the table: $(LP_FAULT_ROW)," || exit 1; \
 	done
