@@ -565,7 +565,7 @@ later than 1.2's and 0.086 ns over the 0.15 ns that the half-cycle read
 budget below sets aside. The sign-off times these paths on its own
 extraction, and they meet setup in 1.3 (R44), so the budget's other terms
 carry the difference. The figures are those of the layout that R44 rebuilt
-(trial t15 of R42, the same flow).
+(trial t15 of R42, equal to it byte for byte).
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``sic_clock_gate``,
 placed beside the registers they drive: one per signature buffer and

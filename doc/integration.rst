@@ -439,7 +439,7 @@ three slots in place of 1.2 with no change to pins or power joins.
   beside those of 1.2 in ``build/eco12/views``.
 
 Power for the chip's budget, at the workload and ``tt_025C_1v80`` with the
-specification's 6 mW a macro (sign-off power check of trial t15, R42, whose flow R44 signs off):
+specification's 6 mW a macro (sign-off power check of R44):
 
 .. list-table::
    :header-rows: 1

@@ -430,4 +430,34 @@ count). Area is placed standard-cell area without fill and taps.
      -
      -
      - ``r42_low_power_trials.rst``
+   * - R43
+     - ``make signoff`` of 1.0 to 1.3 from a clean checkout; 1.0 to 1.2 rebuilt equal to R38 and their own checks passed, stopped before their sign-off runs; 1.3 build stopped at a script error
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r43_clean_build_four.rst``
+   * - R44
+     - 1.3 built, checked and signed off in the R43 clone, SIGNOFF PASS, 31 passed, 108.67 mW
+     - +0.589
+     - 0
+     - +0.119
+     -
+     - 0
+     - 53,359
+     - 543,306
+     - ``r43_clean_build_four.rst``
+   * - R45
+     - release run ``--release`` of 1.3 on the R44 layout
+     - +0.589
+     - 0
+     - +0.119
+     -
+     - 0
+     - 53,359
+     - 543,306
+     - ``r43_clean_build_four.rst``
 
