@@ -451,7 +451,7 @@ count). Area is placed standard-cell area without fill and taps.
      - 543,306
      - ``r43_clean_build_four.rst``
    * - R45
-     - release run ``--release`` of 1.3 on the R44 layout
+     - release run ``--release`` of 1.3 on the R44 layout, SIGNOFF PASS, 32 passed
      - +0.589
      - 0
      - +0.119

@@ -121,7 +121,15 @@ figures of ``prattle_sic-lp`` to ``runs/signoff.csv``.
      - 0.455% (8.19 mV)
      - 0.403% (7.25 mV)
 
-@@R45@@
+Release run, R45
+----------------
+
+The release run of 1.3 used the same clone and layout, updated to commit
+``2aabe6c`` so that the record check compares with the committed figures,
+with the release bars (``--release``), about 18 min::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS prattle_sic-lp: 32 passed; not applicable: lock, levels
 
 Not run
 -------
