@@ -116,12 +116,24 @@ $(LP_BUILD)/eco_limits/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_limits.md5
 	ECO_FROM=eco_func ECO_TO=eco_limits ECO_SDC=constraints/func.sdc ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/figures.txt
 
-$(LP_BUILD)/stamps/eco.md5: $(LP_BUILD)/eco_limits/$(DESIGN).odb $(LP_ECO_COMMON) constraints/shift.sdc FORCE
+$(LP_BUILD)/stamps/eco_shift.md5: $(LP_BUILD)/eco_limits/$(DESIGN).odb $(LP_ECO_COMMON) constraints/shift.sdc FORCE
+	$(stamp)
+
+$(LP_BUILD)/eco_shift/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_shift.md5
+	@mkdir -p $(@D)
+	ECO_FROM=eco_limits ECO_TO=eco_shift ECO_SDC=constraints/shift.sdc ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
+
+# PORT-REGISTER INSERTION
+# The last stage resizes four cells of the routed tree, so that the port registers' insertion and
+# offsets stay at 1.2's, and writes the database that the fill stage of 1.0 reads.
+$(LP_BUILD)/stamps/eco.md5: $(LP_BUILD)/eco_shift/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) lp/insertion.tcl \
+  constraints/func.sdc FORCE
 	$(stamp)
 
 $(LP_BUILD)/eco/$(DESIGN).odb: $(LP_BUILD)/stamps/eco.md5
 	@mkdir -p $(@D)
-	ECO_FROM=eco_limits ECO_TO=eco ECO_SDC=constraints/shift.sdc ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
+	INSERTION_FROM=eco_shift INSERTION_TO=eco $(call lp_pnr,lp/insertion.tcl,$(@D)/insertion.log)
+	cat $(@D)/figures.txt
 
 # FILL, GDS AND VIEWS
 # The 1.0 rules in a sub-make, with the ECO database marked as old.
