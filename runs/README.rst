@@ -461,3 +461,15 @@ count). Area is placed standard-cell area without fill and taps.
      - 543,306
      - ``r43_clean_build_four.rst``
 
+   * - R47
+     - 1.3 port-register insertion: four tree cells resized on the R44
+       layout, clock table passes on 9 rows; trial sign-off of
+       ``prattle_sic-lp`` (without ``--record``), SIGNOFF PASS, 32 passed
+     - +0.583
+     - 0
+     - +0.119
+     -
+     - 0
+     - 53,359
+     - 543,276
+     - ``r47_port_insertion.rst``
