@@ -57,3 +57,60 @@ lp-equiv-sram: lp-proof-inputs $(MACRO_LIB)
 	else \
 	  echo "lp-equiv-sram: eqcheck leaves the wrapper unproved (box exit $$box, model exit $$code), lp-proof proves it"; \
 	fi
+
+# RELEASE 1.3 TOP LEVEL IN EQCHECK
+# The 1.3 top against the 1.2 top in functional mode, with the ten macros as boxes compared at their
+# pins. 1.3 clocks each macro through its wrapper's gate, and the wrapper proof (lp-proof) covers what
+# the gate does. In a copy of the 1.3 netlist every clk0 is joined to core_clk again, and then all else
+# must be equal: the ports, the registers and every other macro pin. The fault gives one macro the
+# select of its neighbour in the 1.3 RTL and must fail at that macro's csb0 alone.
+LP_TOP_DIR := build/lp_proof/top
+LP_TOP_FAULT_DIR := build/lp_proof/top_fault
+LP_TOP_BUDGET := 300
+LP_TOP_MACROS := 10
+LP_TOP_FAULT_MACRO := u_res_a1_b0
+lp_top_sources = $(patsubst rtl/%,$(1)/rtl/%,$(SOURCES))
+
+# $(call lp_top_inputs,FOLDER,RELEASE 1.3 COPY) writes the 1.2 reference, the 1.3 netlist with its macro
+# clocks joined to core_clk, and the job.
+define lp_top_inputs
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(MACRO_LIB) -o $(1)/in/ref.v \
+	  $(call lp_top_sources,$(LP_PROOF_DIR)/release12) > $(1)/ref.log 2>&1 || { tail -5 $(1)/ref.log; exit 1; }
+	$(SYNTH) --top $(DESIGN) --lib $(SLOW_LIB) --lib $(MACRO_LIB) --same-polarity --registers keep --threads $(THREADS) \
+	  --hints $(1)/hints -o $(1)/gated.v $(call lp_top_sources,$(2)) > $(1)/synth.log 2>&1 || { tail -5 $(1)/synth.log; exit 1; }
+	test $$(grep -c '^  $(MACRO) ' $(1)/gated.v) -eq $(LP_TOP_MACROS)
+	! grep -q '^    \.clk0(core_clk),$$' $(1)/gated.v
+	sed 's/^    \.clk0(_[0-9]*_),$$/    .clk0(core_clk),/' $(1)/gated.v > $(1)/in/net.v
+	test $$(grep -c '^    \.clk0(core_clk),$$' $(1)/in/net.v) -eq $(LP_TOP_MACROS)
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  $(equiv_common) "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock_gates: as_enables" \
+	  "hints: ['$$(realpath $(1)/hints)']" "budget_wall_s: $(LP_TOP_BUDGET)" > $(1)/job.yaml
+endef
+
+lp_top_run = ( cd $$(realpath $(1)) && timeout $$(( $(LP_TOP_BUDGET) + 30 )) $(EQUIV) --config job.yaml > equiv.log 2>&1 ); \
+  code=$$?; grep -h -e 'Verdict:' -e 'points that differ' $(1)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'
+
+.PHONY: lp-equiv-top lp-equiv-top-fault
+
+lp-equiv-top: lp-proof-inputs $(MACRO_LIB)
+	$(call lp_top_inputs,$(LP_TOP_DIR),$(LP_PROOF_DIR)/release13)
+	@$(call lp_top_run,$(LP_TOP_DIR)); \
+	[ $$code -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(LP_TOP_DIR)/equiv.log \
+	  || { echo "lp-equiv-top: FAIL, exit $$code, log $(LP_TOP_DIR)/equiv.log"; exit 1; }; \
+	echo "lp-equiv-top: pass, the 1.3 top equals the 1.2 top at every port, register and macro pin but clk0"
+
+lp-equiv-top-fault: lp-proof-inputs $(MACRO_LIB)
+	rm -rf $(LP_TOP_FAULT_DIR).src && cp -r $(LP_PROOF_DIR)/release13 $(LP_TOP_FAULT_DIR).src
+	sed -i '/^  sic_sram $(LP_TOP_FAULT_MACRO) (/,/^  );/s/\.cs    (res_cs\[1\]\[0\])/.cs    (res_cs[1][1])/' \
+	  $(LP_TOP_FAULT_DIR).src/rtl/prattle_sic.sv
+	test $$(diff $(LP_PROOF_DIR)/release13/rtl/prattle_sic.sv $(LP_TOP_FAULT_DIR).src/rtl/prattle_sic.sv | grep -c '^>') -eq 1
+	$(call lp_top_inputs,$(LP_TOP_FAULT_DIR),$(LP_TOP_FAULT_DIR).src)
+	@$(call lp_top_run,$(LP_TOP_FAULT_DIR)); \
+	if [ $$code -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(LP_TOP_FAULT_DIR)/equiv.log && \
+	   grep -q 'points that differ, with registers paired by name or behaviour (1): $(LP_TOP_FAULT_MACRO).u_macro.csb0$$' \
+	     $(LP_TOP_FAULT_DIR)/equiv.log; then \
+	  echo "lp-equiv-top-fault: pass, the moved select of $(LP_TOP_FAULT_MACRO) was caught at its csb0 alone"; \
+	else \
+	  echo "lp-equiv-top-fault: FAIL, exit $$code, the moved select was not caught at $(LP_TOP_FAULT_MACRO).u_macro.csb0 alone"; exit 1; \
+	fi
