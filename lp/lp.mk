@@ -33,10 +33,11 @@ $(LP_SRC)/sources.md5: $(LP_PATCHES) $(SOURCES) $(BENCH_TB) $(BENCH_RUNS) FORCE
 	cmp -s $(LP_SRC)/sources.md5.new $@ && rm $(LP_SRC)/sources.md5.new || mv $(LP_SRC)/sources.md5.new $@
 
 # CI
-# The 1.3 configuration's lock, design and bench checks, and the wrapper proof with its models.
+# The 1.3 configuration's lock, design and bench checks, the wrapper proof with its models, and the
+# top-level equivalence with its fault.
 ci-lp: lp-sources
 	signoff run signoff/$(DESIGN)-lp.toml --only lock,design,bench --out build/signoff-ci-lp
-	$(MAKE) lp-proof lp-proof-fault lp-proof-models lp-proof-models-fault
+	$(MAKE) lp-proof lp-proof-fault lp-proof-models lp-proof-models-fault lp-equiv-top lp-equiv-top-fault
 
 # SYNTHESIS AND BENCH
 lp-synth: lp-sources
@@ -163,7 +164,8 @@ lp-equiv: lp-gds
 
 lp-checks: lp-views
 	status=0; \
-	$(MAKE) -k lp-bench lp-proof lp-proof-fault lp-proof-models lp-proof-models-fault lp-equiv lp-own-checks || status=1; \
+	$(MAKE) -k lp-bench lp-proof lp-proof-fault lp-proof-models lp-proof-models-fault lp-equiv-top lp-equiv-top-fault lp-equiv \
+	  lp-own-checks || status=1; \
 	$(LP_SUBMAKE) $(LP_DONE_OLD) -k clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault \
 	  xcheck xcheck-fault views-check views-check-fault macro-slots macro-slots-fault || status=1; \
 	exit $$status
