@@ -34,7 +34,7 @@ prattle_sic-eco,wire_length_um,3.15443e+06
 prattle_sic-lp,bench_decision_latency_cycles,6
 prattle_sic-lp,bench_field_cycles,17844
 prattle_sic-lp,bench_rmw_latency_cycles,3
-prattle_sic-lp,cell_area_um2,543306
+prattle_sic-lp,cell_area_um2,543276
 prattle_sic-lp,core_area_um2,2.89277e+06
 prattle_sic-lp,die_area_um2,2.96507e+06
 prattle_sic-lp,excepted_endpoints,2405
@@ -42,8 +42,8 @@ prattle_sic-lp,exceptions,13
 prattle_sic-lp,hold_slack_ns,0.118985
 prattle_sic-lp,max_delays_ns,37.82
 prattle_sic-lp,period_ns,12.82
-prattle_sic-lp,power_mw,108.665
-prattle_sic-lp,setup_slack_ns,0.589369
+prattle_sic-lp,power_mw,108.658
+prattle_sic-lp,setup_slack_ns,0.582999
 prattle_sic-lp,synth_cells,39191
 prattle_sic-lp,timed_endpoints,35870
 prattle_sic-lp,wire_length_um,3.0868e+06
