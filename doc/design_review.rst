@@ -331,11 +331,12 @@ the 1.2 function.
        clock gates of its own, so that every register keeps its 1.2 clock
        root. For each clock, mode and corner of the clock table the mean
        insertion must stay within 20 ps of 1.2's and the largest offset must
-       not grow. The core clock in ``func`` meets both. The APB clock in
-       ``func`` and the core clock in ``shift`` at ``ss_100C_1v60`` do not;
-       they are open items (verification notes, Open items).
-     - ``make lp-clock-table-check`` and its fault target; trials R42, clean
-       run R44
+       not grow. The new routing alone moved the APB registers and, in
+       ``shift``, the APB registers behind the clock mux up to 29 and 34 ps
+       early, so a last layout stage resizes four routed tree cells
+       (``lp/insertion.tcl``, R47). All nine rows then meet both limits.
+     - ``make lp-clock-table-check`` and its fault target; trials R42, R47,
+       clean run R49
    * - P2
      - A moved macro row moves the met5 straps and their end points, so the
        chip's 1.2 power joins would miss them while 1.3 signs off IR drop at
@@ -351,8 +352,8 @@ the 1.2 function.
      - Each macro's ``clk0`` is gated in ``sic_sram`` on the cycles that select
        it. The gate is a sink of the register tree, hung one level above the
        macro's 1.2 leaf. The floorplan notes give the measured read-path
-       offsets, whose worst is 0.086 ns over the budget's allowance.
-     - power breakdown R40 and sign-off power of R44; ``make clock-offsets``
+       offsets, whose worst is 0.060 ns over the budget's allowance.
+     - power breakdown R40 and sign-off power of R49; ``make clock-offsets``
        on the 1.3 layout
    * - P4
      - A gating enable could change a port or a register read in a case
@@ -362,7 +363,12 @@ the 1.2 function.
        form by k-induction, with the macro by two models. With the kit's
        model, which drives x on ``dout0`` after an unselected edge, 1.3 gives
        every word that 1.2 gives and holds the last word where 1.2 gives x.
-     - ``make lp-proof``, ``lp-proof-fault``, ``lp-proof-models``, in CI
+       The top level, which only wires ``scan_en`` into the ten wrappers, is
+       proved equal to 1.2's in ``func`` at every port, register and macro
+       pin, with each macro's ``clk0`` joined to ``core_clk`` again, since the
+       wrapper proof covers the gate.
+     - ``make lp-proof``, ``lp-proof-fault``, ``lp-proof-models``,
+       ``lp-equiv-top``, ``lp-equiv-top-fault``, in CI
    * - P5
      - 1.3's settings read through a file with 1.0 defaults would move the
        shipped 1.1 and 1.2 layouts while a check of the 1.0 DEF still passes.
@@ -386,4 +392,4 @@ the 1.2 function.
      - The correlation R41 traced the loss to route-stage edits of the shift
        repair's cells, with the wire model within 0.034 ns. 1.3 keeps the
        shift hold buffers from those edits and repairs shift hold at 0.1 ns.
-     - R41; hold at ``ff_n40C_1v95`` in both modes at the sign-off of R44
+     - R41; hold at ``ff_n40C_1v95`` in both modes at the sign-off of R49

@@ -540,9 +540,9 @@ one level above its macro's 1.2 leaf instead. ``make clock-offsets`` on the
      - +0.037 to +0.048
      - +0.036 to +0.043
    * - ``u_res_a1_b0``, ``u_res_a1_b1``
-     - +0.222 to +0.236
-     - +0.142 to +0.149
-     - +0.102 to +0.106
+     - +0.196 to +0.210
+     - +0.130 to +0.137
+     - +0.095 to +0.100
    * - ``u_res_a2_b0``, ``u_res_a2_b1``
      - +0.006 to +0.126
      - +0.022 to +0.097
@@ -560,12 +560,14 @@ one level above its macro's 1.2 leaf instead. ``make clock-offsets`` on the
      - +0.045 to +0.064
      - +0.054 to +0.068
 
-The worst offset, 0.236 ns on the A1 bank at the slow corner, is 0.092 ns
-later than 1.2's and 0.086 ns over the 0.15 ns that the half-cycle read
+The worst offset, 0.210 ns on the A1 bank at the slow corner, is 0.066 ns
+later than 1.2's and 0.060 ns over the 0.15 ns that the half-cycle read
 budget below sets aside. The sign-off times these paths on its own
-extraction, and they meet setup in 1.3 (R44), so the budget's other terms
-carry the difference. The figures are those of the layout that R44 rebuilt
-(trial t15 of R42, equal to it byte for byte).
+extraction, and they meet setup in 1.3 (R49), so the budget's other terms
+carry the difference. The figures are those of the final layout of R49,
+after the insertion stage, whose smaller ``clkbuf_leaf_8_core_clk`` also
+delays the A1 bank's capture flops by about 25 ps at the slow corner; on
+the layout before that stage (R44) the worst offset was 0.236 ns.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``sic_clock_gate``,
 placed beside the registers they drive: one per signature buffer and

@@ -422,14 +422,31 @@ positions and feed points are 1.2's, and the chip can put it in any of its
 three slots in place of 1.2 with no change to pins or power joins.
 
 - Each macro's clock is gated in its wrapper, and the clock tree is 1.2's,
-  cell for cell and at the same places. The clock table above holds for 1.3
-  for ``core_clk`` in ``func`` (means within 15 ps, largest offsets below
-  1.2's). ``apb_clk`` reaches the APB port registers 29 ps earlier than in
-  1.2 at ``ss_100C_1v60``, with the largest offset 21 ps above 1.2's, and
-  ``core_clk`` in ``shift`` 34 ps earlier at ``ss_100C_1v60`` and 21 ps at
-  ``tt_025C_1v80``; the verification notes list these as open items. A chip
-  that times its APB fabric or its scan paths against 1.2's insertion must
-  allow for these offsets.
+  cell for cell and at the same places, with four cells resized after
+  routing so that the port registers' insertion stays at 1.2's. The clock
+  table above holds for 1.3: ``make lp-clock-table-check`` on the 1.3 final
+  layout (R49) gives, for each clock and mode at ``ss_100C_1v60``,
+  ``tt_025C_1v80`` and ``ff_n40C_1v95``, the mean insertion to the port
+  registers against 1.2's and the largest offset:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock, mode
+       - mean against 1.2, ps
+       - largest offset, ps (1.2)
+     * - ``core_clk``, ``func``
+       - -14.6, -10.1, -5.2
+       - 298.7 (366.3), 176.2 (214.5), 111.9 (135.4)
+     * - ``apb_clk``, ``func``
+       - +8.8, -15.3, -12.2
+       - 39.3 (102.0), 20.4 (62.4), 12.5 (44.9)
+     * - ``core_clk``, ``shift``
+       - -10.3, -15.8, -10.7
+       - 300.7 (372.4), 172.2 (205.0), 110.3 (128.3)
+
+  The chip can time its neighbours, its APB fabric and its scan paths
+  against 1.2's insertion, with 20 ps more uncertainty on the mean.
 - The scan chains are stitched again on the new placement. They stay eight
   and balanced, but ``scan_out`` differs from 1.2 in ``shift``, so the chip
   generates its scan patterns again for 1.3.
@@ -439,7 +456,7 @@ three slots in place of 1.2 with no change to pins or power joins.
   beside those of 1.2 in ``build/eco12/views``.
 
 Power for the chip's budget, at the workload and ``tt_025C_1v80`` with the
-specification's 6 mW a macro (sign-off power check of R44):
+specification's 6 mW a macro (sign-off power check of R49):
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +468,7 @@ specification's 6 mW a macro (sign-off power check of R44):
      - 121.19 mW
      - 363.6 mW
    * - 1.3
-     - 108.67 mW
+     - 108.66 mW
      - 326.0 mW
 
 Spare cells

@@ -294,20 +294,21 @@ level passes ``scan_en`` to its ten instances.
   with a fault target that must fail.
 - Scan shift, the four-state reset check, clocks, views and macro slots run
   on the 1.3 layout as on the others (``make lp-checks``).
+- ``make lp-equiv-top`` proves the 1.3 top level against the 1.2 top level
+  in ``func`` with the equivalence tool, with the ten macros as boxes
+  compared at their pins: every output, register and macro pin is equal once
+  each macro's ``clk0``, which the wrapper's gate drives, is joined to
+  ``core_clk`` again in a copy of the 1.3 netlist. Without the join, only
+  the ten ``clk0`` pins differ (a scratch run). ``make lp-equiv-top-fault``
+  gives one macro its neighbour's select and must fail at that macro's
+  ``csb0`` alone. Composed with the wrapper proof, it gives 1.3 against 1.2
+  in ``func``: equal with the testbench's macro model, and equal wherever
+  1.2 gives a value with the kit's. No single proof of the whole block with
+  macro models was run; the two proofs are composed.
 
-Open items of 1.3, each also a row of ``tb/pending``:
-
-- The port-register clock table misses 1.2's for ``apb_clk`` in ``func``
-  (mean 29 ps early at ``ss_100C_1v60``, largest offsets 12 to 23 ps larger
-  at all three corners) and for ``core_clk`` in ``shift`` (mean 34 ps early
-  at ``ss_100C_1v60``, 21 ps at ``tt_025C_1v80``). The tree is 1.2's cell for
-  cell, and the insertion moved by up to 90 ps between trials with the same
-  tree cells (R42), so the wires rather than the cells set the difference.
-  No setting was found that holds across trials.
-- The wrapper proof does not cover the top level. Reading the RTL, no
-  register captures ``rdata`` in a cycle after an unselected edge, so the
-  held word that the kit's model tells apart never reaches a register, but
-  no block-level proof of 1.3 against 1.2 was run.
+1.3 has no open item in ``tb/pending``. The R44 layout missed five rows of
+the port-register clock table; the insertion stage of R47 mends them, and
+the clean run R49 passes all nine.
 
 Not checked
 -----------

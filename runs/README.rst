@@ -473,3 +473,25 @@ count). Area is placed standard-cell area without fill and taps.
      - 53,359
      - 543,276
      - ``r47_port_insertion.rst``
+   * - R49
+     - ``make signoff`` from a clean clone of ``fffa6f4``: 1.0 to 1.2 equal
+       to R38, 1.3 built beside them, every own check passed, SIGNOFF PASS
+       for all four levels (1.3: 31 passed)
+     - +0.583
+     - 0
+     - +0.119
+     -
+     - 0
+     - 53,359
+     - 543,276
+     - ``r49_clean_signoff_four.rst``
+   * - R50
+     - release run ``--release`` of 1.3 on the R49 layout, SIGNOFF PASS, 32 passed
+     - +0.583
+     - 0
+     - +0.119
+     -
+     - 0
+     - 53,359
+     - 543,276
+     - ``r49_clean_signoff_four.rst``

@@ -140,4 +140,4 @@ in its own output folder, without ``--record``: ``SIGNOFF PASS
 prattle_sic-lp: 32 passed; not applicable: lock, levels``, with 108.66 mW,
 setup +0.583 ns (``func``, ``ss_100C_1v60``), hold +0.119 ns and cell area
 543,276 um2, against +0.589 ns, +0.119 ns and 543,306 um2 for R44. The
-layout of record is that of the clean run that follows (R48).
+layout of record is that of the clean run R49, equal to it byte for byte (``11afb66a``).
