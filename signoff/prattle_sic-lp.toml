@@ -1,4 +1,4 @@
-include = ["signoff/prattle_sic.limits.toml", "signoff/prattle_sic.common.toml", "signoff/feed_points.toml"]
+include = ["signoff/prattle_sic.limits.toml", "signoff/prattle_sic.modes.toml", "signoff/prattle_sic.common.toml", "signoff/feed_points.toml"]
 design = "lp/design.json"
 
 # Release 1.3, the low-power implementation of the 1.2 function: a new placement and route on the 1.2

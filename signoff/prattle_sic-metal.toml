@@ -1,4 +1,4 @@
-include = ["signoff/prattle_sic.limits.toml", "signoff/prattle_sic.common.toml", "signoff/feed_points.toml"]
+include = ["signoff/prattle_sic.limits.toml", "signoff/prattle_sic.modes.toml", "signoff/prattle_sic.common.toml", "signoff/feed_points.toml"]
 design = "eco/metal/design.json"
 
 # Release 1.2, the metal-only change on the routed 1.1 database that gives ID its release code.

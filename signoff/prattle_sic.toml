@@ -1,4 +1,4 @@
-include = ["signoff/prattle_sic.limits.toml", "signoff/prattle_sic.common.toml", "signoff/feed_points.toml"]
+include = ["signoff/prattle_sic.limits.toml", "signoff/prattle_sic.modes.toml", "signoff/prattle_sic.common.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
