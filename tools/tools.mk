@@ -11,7 +11,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth.md5
 	@mkdir -p $(@D)
 	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_SOURCES="$(SOURCES)" $(if $(SYNTH_CLOCK_GATING),SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING)) \
 	SLOW_LIB=$(SLOW_LIB) MACRO_LIB=$(MACRO_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	MACRO_LEF=$(MACRO_LEF) FUNC_SDC=constraints/func.sdc \
+	MACRO_LEF=$(MACRO_LEF) FUNC_SDC=$(FUNC_SDC) \
 	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(@D)/synth.log | tail -1
