@@ -4,6 +4,8 @@ THREADS := 4
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
+# The functional constraints. The 86 MHz grade (fast/) gives its own, derived from these.
+FUNC_SDC ?= constraints/func.sdc
 
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -30,7 +32,7 @@ include tools/mutants.mk
 
 FLOW_ENV = DESIGN_TOP=$(DESIGN) BUILD=$(BUILD) ROUTER_OPTIONS=$(ROUTER_OPTIONS) PLATFORM=$(PLATFORM) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   MACRO_LEF=$(MACRO_LEF) SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) \
-  MACRO_LIB=$(MACRO_LIB) FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc
+  MACRO_LIB=$(MACRO_LIB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=constraints/shift.sdc
 
 .PHONY: all kit synth floorplan grid place picture check equiv early ci clean FORCE
 .DELETE_ON_ERROR:
@@ -66,7 +68,7 @@ $(MACRO_LEF) $(MACRO_LIB) &: $(MEMORIES)/lef/$(MACRO).lef $(MEMORIES)/lib/$(MACR
 # SYNTHESIS
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/stamps/synth.md5: $(SOURCES) constraints/func.sdc tools/synth.tcl $(MACRO_LIB) $(MACRO_LEF) FORCE
+$(BUILD)/stamps/synth.md5: $(SOURCES) $(FUNC_SDC) tools/synth.tcl $(MACRO_LIB) $(MACRO_LEF) FORCE
 	$(stamp)
 
 # FLOORPLAN, GRID AND PLACEMENT
@@ -74,7 +76,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 grid: $(BUILD)/grid/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/stamps/floorplan.md5: $(BUILD)/synth/$(DESIGN).v flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/floorplan.tcl flow/scan.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/floorplan.md5: $(BUILD)/synth/$(DESIGN).v flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/floorplan.tcl flow/scan.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan.md5
@@ -89,7 +91,7 @@ $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/stamps/grid.md5
 	$(call pnr,flow/pdn.tcl,$(@D)/grid.log)
 
 $(BUILD)/stamps/place.md5: $(BUILD)/grid/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/place.tcl flow/scan.tcl flow/congestion_map.py \
-  constraints/func.sdc constraints/shift.sdc FORCE
+  $(FUNC_SDC) constraints/shift.sdc FORCE
 	$(stamp)
 
 # The congestion map and its tile table go beside the placed database.
@@ -107,7 +109,7 @@ $(BUILD)/place/layout.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 # CHECKS
 # Each mode is checked in a session of its own, because constraints read later add to earlier ones.
 check: $(BUILD)/place/$(DESIGN).odb
-	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	for sdc in $(FUNC_SDC) constraints/shift.sdc; do \
 	  CHECK_SDC=$$sdc $(FLOW_ENV) $(PNR) -log $(BUILD)/place/check_$$(basename $$sdc .sdc).log flow/checks/constraints.tcl > /dev/null 2>&1 \
 	    || { tail -5 $(BUILD)/place/check_$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
@@ -138,6 +140,7 @@ include flow/integration.mk
 include eco/eco.mk
 include eco/metal/metal.mk
 include lp/lp.mk
+include fast/fast.mk
 include lp/checks.mk
 include lp/correlate/correlate.mk
 include lp/power.mk

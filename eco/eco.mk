@@ -108,12 +108,12 @@ $(ECO_BUILD)/route/$(DESIGN).odb: $(ECO_BUILD)/stamps/route.md5
 
 # REPAIR ROUNDS
 # Slew, load, hold and setup on the sign-off's extraction, once for each mode, as in the 1.0 ECO.
-$(ECO_BUILD)/stamps/repair_func.md5: $(ECO_BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/repair.tcl constraints/func.sdc FORCE
+$(ECO_BUILD)/stamps/repair_func.md5: $(ECO_BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/repair.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(ECO_BUILD)/repair_func/$(DESIGN).odb: $(ECO_BUILD)/stamps/repair_func.md5
 	@mkdir -p $(@D)
-	ECO_FROM=$(ECO_BUILD)/route/$(DESIGN).odb ECO_SDC=constraints/func.sdc ECO_START_CELLS=$(ECO_BUILD)/logic/start_cells.txt \
+	ECO_FROM=$(ECO_BUILD)/route/$(DESIGN).odb ECO_SDC=$(FUNC_SDC) ECO_START_CELLS=$(ECO_BUILD)/logic/start_cells.txt \
 	  ECO_STAGE=$(@D) $(call pnr,eco/repair.tcl,$(@D)/repair.log)
 	cat $(@D)/figures.txt
 

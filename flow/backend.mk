@@ -14,7 +14,7 @@ lib_of = $(CELLS)/lib/sky130_fd_sc_hd__$(1).lib
 # The tree and the functional repair come first, then hold in shift in a session of its own.
 cts: $(BUILD)/cts/$(DESIGN).odb
 
-$(BUILD)/stamps/cts.md5: $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/cts.tcl flow/hold_shift.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(BUILD)/stamps/cts.md5: $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/cts.tcl flow/hold_shift.tcl $(FUNC_SDC) constraints/shift.sdc FORCE
 	$(stamp)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts.md5
@@ -26,7 +26,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts.md5
 # ROUTING
 route: $(BUILD)/route/$(DESIGN).odb
 
-$(BUILD)/stamps/route.md5: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/route.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/route.md5: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/route.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route.md5
@@ -38,12 +38,12 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route.md5
 # SCRIPTED ECO
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-$(BUILD)/stamps/eco_func.md5: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/eco_func.md5: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/eco_func/$(DESIGN).odb: $(BUILD)/stamps/eco_func.md5
 	@mkdir -p $(@D)
-	ECO_FROM=route ECO_TO=eco_func ECO_SDC=constraints/func.sdc $(call pnr,flow/eco.tcl,$(@D)/eco.log)
+	ECO_FROM=route ECO_TO=eco_func ECO_SDC=$(FUNC_SDC) $(call pnr,flow/eco.tcl,$(@D)/eco.log)
 
 $(BUILD)/stamps/eco.md5: $(BUILD)/eco_func/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl constraints/shift.sdc FORCE
 	$(stamp)
@@ -85,7 +85,7 @@ clocks: $(CLOCK_REPORTS)
 	cat $^ | grep -v "CLOCK FAIL" | cut -c1-160
 	! grep -h "CLOCK FAIL" $^
 
-$(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).def flow/clock_report.tcl constraints/func.sdc constraints/shift.sdc
+$(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).def flow/clock_report.tcl $(FUNC_SDC) constraints/shift.sdc
 	mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
 	slew=$$( [ $$corner = tt_025C_1v80 ] && echo 150 || echo 1500 ); \
 	CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LIB=$(CELLS)/lib/sky130_fd_sc_hd__$$corner.lib CLOCK_SLEW_PS=$$slew \

@@ -85,9 +85,9 @@ clock-offsets: $(CLOCK_OFFSET_REPORTS)
 	    $$1 == "skew" { printf "%s  skew %.3f ns\n", line[$$2], $$3 }' $$report; \
 	done
 
-$(CLOCK_OFFSET_DIR)/clock_offsets_%.rpt: $(FINAL_DEF) flow/clock_offsets.tcl constraints/func.sdc
+$(CLOCK_OFFSET_DIR)/clock_offsets_%.rpt: $(FINAL_DEF) flow/clock_offsets.tcl $(FUNC_SDC)
 	@mkdir -p $(@D)
-	CLOCK_MODE=func CLOCK_CORNER=$* CLOCK_LIB=$(call lib_of,$*) CLOCK_SDC=constraints/func.sdc CLOCK_DEF=$(FINAL_DEF) CLOCK_REPORT=$@ \
+	CLOCK_MODE=func CLOCK_CORNER=$* CLOCK_LIB=$(call lib_of,$*) CLOCK_SDC=$(FUNC_SDC) CLOCK_DEF=$(FINAL_DEF) CLOCK_REPORT=$@ \
 	  $(FLOW_ENV) $(PNR) -log $(@:.rpt=.log) flow/clock_offsets.tcl > /dev/null 2>&1 \
 	  || { grep -h "CLOCK OFFSETS FAIL" $@ 2>/dev/null || tail -20 $(@:.rpt=.log); exit 1; }
 	grep -q '^END CLOCK OFFSETS func $*$$' $@
@@ -98,7 +98,7 @@ $(CLOCK_OFFSET_DIR)/clock_offsets_%.rpt: $(FINAL_DEF) flow/clock_offsets.tcl con
 CLOCK_FAULT_MACRO := u_res_a1_b0.u_macro
 CLOCK_FAULT_DIR = $(CLOCK_OFFSET_DIR)/fault
 
-clock-offsets-fault: $(FINAL_DEF) flow/clock_offsets.tcl constraints/func.sdc
+clock-offsets-fault: $(FINAL_DEF) flow/clock_offsets.tcl $(FUNC_SDC)
 	@mkdir -p $(CLOCK_FAULT_DIR)
 	sed 's/ ( $(CLOCK_FAULT_MACRO) clk0 )//' $(FINAL_DEF) > $(CLOCK_FAULT_DIR)/cut_clk0.def
 	! cmp -s $(FINAL_DEF) $(CLOCK_FAULT_DIR)/cut_clk0.def

@@ -34,7 +34,7 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 $(VIEW_SPEFS) &: $(VIEW_INPUTS)
 	$(call view_step,parasitics,parasitics,RCX_RULES=$(RCX_RULES) $(VIEWER) -threads $(THREADS))
 
-$(VIEW_WORK)/model.sdc: constraints/func.sdc
+$(VIEW_WORK)/model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@

@@ -143,11 +143,13 @@ lp-clock-table-fault: lp/clock_table_1_2.csv
 	@echo "lp-clock-table-check failed on the 1.2 table with the mean of $(LP_FAULT_LABEL) shifted, missing and unreadable"
 
 # EARLIER FINAL DEFS
-# The committed sums name the DEFs under build/, and LP_EARLIER_BUILD takes their place.
-LP_EARLIER_RELEASES := flow eco11 eco12
-lp_earlier_defs = sed 's|  build/|  $(1)/|' lp/earlier_defs.md5 | md5sum --check --strict -
+# The committed sums name the DEFs under build/, and LP_EARLIER_BUILD takes their place. A later release
+# names its own sums and build folders.
+LP_EARLIER_SUMS ?= lp/earlier_defs.md5
+LP_EARLIER_RELEASES ?= flow eco11 eco12
+lp_earlier_defs = sed 's|  build/|  $(1)/|' $(LP_EARLIER_SUMS) | md5sum --check --strict -
 
-lp-earlier-defs: lp/earlier_defs.md5
+lp-earlier-defs: $(LP_EARLIER_SUMS)
 	@mkdir -p $(LP_CHECK_DIR)
 	$(call lp_earlier_defs,$(LP_EARLIER_BUILD)) > $(LP_CHECK_DIR)/earlier_defs.rpt 2>&1; \
 	  status=$$?; cat $(LP_CHECK_DIR)/earlier_defs.rpt; exit $$status
@@ -158,7 +160,7 @@ lp-earlier-defs: lp/earlier_defs.md5
 LP_EARLIER_FAULT_DIR = $(LP_FAULT_DIR)/earlier_defs
 LP_EARLIER_CHANGED := $(lastword $(LP_EARLIER_RELEASES))
 
-lp-earlier-defs-fault: lp/earlier_defs.md5
+lp-earlier-defs-fault: $(LP_EARLIER_SUMS)
 	rm -rf $(LP_EARLIER_FAULT_DIR)
 	for release in $(LP_EARLIER_RELEASES); do mkdir -p $(LP_EARLIER_FAULT_DIR)/$$release/final; done
 	for release in $(filter-out $(LP_EARLIER_CHANGED),$(LP_EARLIER_RELEASES)); do \

@@ -70,7 +70,7 @@ lp_stamp = @mkdir -p $(@D); md5sum $(filter-out FORCE,$^) $(LP_SINKS_DEF) > $@.n
   cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(LP_BUILD)/stamps/place.md5: $(LP_BUILD)/grid/$(DESIGN).odb $(LP_COMMON) lp/place.tcl lp/clock_tree.tcl flow/scan.tcl flow/congestion_map.py \
-  constraints/func.sdc constraints/shift.sdc FORCE
+  $(FUNC_SDC) constraints/shift.sdc FORCE
 	$(lp_stamp)
 
 $(LP_BUILD)/place/$(DESIGN).odb: $(LP_BUILD)/stamps/place.md5
@@ -79,7 +79,7 @@ $(LP_BUILD)/place/$(DESIGN).odb: $(LP_BUILD)/stamps/place.md5
 	python3 flow/congestion_map.py $(@D)/congestion.rpt --def $(@D)/$(DESIGN).def --macro-lef $(MACRO_LEF) --out $(@D)
 	cat $(@D)/figures.txt
 
-$(LP_BUILD)/stamps/cts.md5: $(LP_BUILD)/place/$(DESIGN).odb $(LP_COMMON) lp/cts.tcl lp/clock_tree.tcl lp/hold_shift.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(LP_BUILD)/stamps/cts.md5: $(LP_BUILD)/place/$(DESIGN).odb $(LP_COMMON) lp/cts.tcl lp/clock_tree.tcl lp/hold_shift.tcl $(FUNC_SDC) constraints/shift.sdc FORCE
 	$(lp_stamp)
 
 $(LP_BUILD)/cts/$(DESIGN).odb: $(LP_BUILD)/stamps/cts.md5
@@ -88,7 +88,7 @@ $(LP_BUILD)/cts/$(DESIGN).odb: $(LP_BUILD)/stamps/cts.md5
 	$(call lp_pnr,lp/hold_shift.tcl,$(@D)/hold_shift.log)
 	cat $(@D)/figures.txt $(@D)/figures_shift.txt
 
-$(LP_BUILD)/stamps/route.md5: $(LP_BUILD)/cts/$(DESIGN).odb $(LP_COMMON) lp/route.tcl constraints/func.sdc FORCE
+$(LP_BUILD)/stamps/route.md5: $(LP_BUILD)/cts/$(DESIGN).odb $(LP_COMMON) lp/route.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(LP_BUILD)/route/$(DESIGN).odb: $(LP_BUILD)/stamps/route.md5
@@ -102,19 +102,19 @@ $(LP_BUILD)/route/$(DESIGN).odb: $(LP_BUILD)/stamps/route.md5
 # mends the slew misses that the first left after its last reroute, and the shift round comes last.
 LP_ECO_COMMON = flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl
 
-$(LP_BUILD)/stamps/eco_func.md5: $(LP_BUILD)/route/$(DESIGN).odb $(LP_ECO_COMMON) constraints/func.sdc FORCE
+$(LP_BUILD)/stamps/eco_func.md5: $(LP_BUILD)/route/$(DESIGN).odb $(LP_ECO_COMMON) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(LP_BUILD)/eco_func/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_func.md5
 	@mkdir -p $(@D)
-	ECO_FROM=route ECO_TO=eco_func ECO_SDC=constraints/func.sdc ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
+	ECO_FROM=route ECO_TO=eco_func ECO_SDC=$(FUNC_SDC) ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
 
-$(LP_BUILD)/stamps/eco_limits.md5: $(LP_BUILD)/eco_func/$(DESIGN).odb $(LP_ECO_COMMON) constraints/func.sdc FORCE
+$(LP_BUILD)/stamps/eco_limits.md5: $(LP_BUILD)/eco_func/$(DESIGN).odb $(LP_ECO_COMMON) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(LP_BUILD)/eco_limits/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_limits.md5
 	@mkdir -p $(@D)
-	ECO_FROM=eco_func ECO_TO=eco_limits ECO_SDC=constraints/func.sdc ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
+	ECO_FROM=eco_func ECO_TO=eco_limits ECO_SDC=$(FUNC_SDC) ECO_CLOCK_SPLIT=0 $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/figures.txt
 
 $(LP_BUILD)/stamps/eco_shift.md5: $(LP_BUILD)/eco_limits/$(DESIGN).odb $(LP_ECO_COMMON) constraints/shift.sdc FORCE
@@ -127,13 +127,16 @@ $(LP_BUILD)/eco_shift/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_shift.md5
 # PORT-REGISTER INSERTION
 # The last stage resizes four cells of the routed tree, so that the port registers' insertion and
 # offsets stay at 1.2's, and writes the database that the fill stage of 1.0 reads.
-$(LP_BUILD)/stamps/eco.md5: $(LP_BUILD)/eco_shift/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) lp/insertion.tcl \
-  constraints/func.sdc FORCE
+# A later release may add stages after this one, and names the stage that it writes in LP_INSERTION_TO.
+LP_INSERTION_TO ?= eco
+
+$(LP_BUILD)/stamps/$(LP_INSERTION_TO).md5: $(LP_BUILD)/eco_shift/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) \
+  lp/insertion.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
-$(LP_BUILD)/eco/$(DESIGN).odb: $(LP_BUILD)/stamps/eco.md5
+$(LP_BUILD)/$(LP_INSERTION_TO)/$(DESIGN).odb: $(LP_BUILD)/stamps/$(LP_INSERTION_TO).md5
 	@mkdir -p $(@D)
-	INSERTION_FROM=eco_shift INSERTION_TO=eco $(call lp_pnr,lp/insertion.tcl,$(@D)/insertion.log)
+	INSERTION_FROM=eco_shift INSERTION_TO=$(LP_INSERTION_TO) $(call lp_pnr,lp/insertion.tcl,$(@D)/insertion.log)
 	cat $(@D)/figures.txt
 
 # FILL, GDS AND VIEWS

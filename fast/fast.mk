@@ -1,0 +1,99 @@
+# RELEASE 1.4, THE 86 MHZ SPEED GRADE
+# The 1.3 design (the 1.2 function with the macro clock gates) placed, routed and closed with core_clk
+# at 11.63 ns on the 1.2 floorplan, macros and grid. The 1.3 rules of lp/lp.mk run again in a sub-make
+# with the 1.4 build folder, the constraints of constraints/fast/, the settings of fast/settings.tcl and
+# the 1.4 RTL patches after those of 1.3. No stage of 1.0 to 1.3 reads a file of fast/. After the
+# port-register insertion stage, 1.4 adds the spare cells of 1.1 and routes their ties.
+FAST_BUILD := build/fast14
+FAST_SDC := constraints/fast/func.sdc
+FAST_RTL_PATCHES :=
+FAST_PATCHES = $(LP_PATCHES) $(FAST_RTL_PATCHES)
+FAST_MAKE = $(MAKE) LP_BUILD=$(FAST_BUILD) LP_PATCHES="$(FAST_PATCHES)" FUNC_SDC=$(FAST_SDC) LP_TRIAL=$(FAST_SETTINGS) \
+  LP_INSERTION_TO=eco_clock LP_EARLIER_SUMS=fast/earlier_defs.md5 LP_EARLIER_RELEASES="flow eco11 eco12 lp13"
+# A trial names a settings file of its own in FAST_SETTINGS, which sources fast/settings.tcl first.
+FAST_SETTINGS ?= fast/settings.tcl
+
+.PHONY: fast-sources fast-sdc fast-sdc-check fast-synth fast-bench fast-place fast-cts fast-route fast-eco fast-final \
+  fast-gds fast-views fast-checks fast-own-checks fast-signoff ci-fast
+
+# CONSTRAINTS
+# The committed 1.4 constraints must equal those derived again from the 1.0 ones.
+fast-sdc-check: constraints/func.sdc constraints/fast/derive_sdc.py
+	@mkdir -p $(FAST_BUILD)/checks
+	python3 constraints/fast/derive_sdc.py constraints/func.sdc $(FAST_BUILD)/checks/func.sdc
+	diff $(FAST_SDC) $(FAST_BUILD)/checks/func.sdc || { echo "fast-sdc-check: FAIL, $(FAST_SDC) is not derived from constraints/func.sdc"; exit 1; }
+	@echo "fast-sdc-check: pass, $(FAST_SDC) equals its derivation from constraints/func.sdc"
+
+# STAGES OF 1.3
+fast-sources:
+	$(FAST_MAKE) lp-sources
+fast-synth:
+	$(FAST_MAKE) lp-synth
+fast-bench:
+	$(FAST_MAKE) lp-bench
+fast-place:
+	$(FAST_MAKE) lp-place
+fast-cts:
+	$(FAST_MAKE) lp-cts
+fast-route:
+	$(FAST_MAKE) lp-route
+
+ifeq ($(LP_BUILD),$(FAST_BUILD))
+
+# SPARE CELLS
+# The spares of 1.1, in the same kinds, counts and 20 groups, go in after the clock tree and every
+# repair, so that no flop of them can join the tree or a chain. Every cell that stood before is kept in
+# size and place while the ties are routed.
+$(FAST_BUILD)/stamps/spares.md5: $(FAST_BUILD)/eco_clock/$(DESIGN).odb flow/setup.tcl eco/spares.tcl fast/start_cells.tcl FORCE
+	$(stamp)
+
+$(FAST_BUILD)/spares/$(DESIGN).odb: $(FAST_BUILD)/stamps/spares.md5
+	@mkdir -p $(@D)
+	SPARES_FROM=$(FAST_BUILD)/eco_clock/$(DESIGN).odb SPARES_TO=$@ SPARES_TABLE=$(@D)/spares.csv \
+	  $(call lp_pnr,eco/spares.tcl,$(@D)/spares.log)
+	START_CELLS_FROM=$(FAST_BUILD)/eco_clock/$(DESIGN).odb START_CELLS=$(@D)/start_cells.txt \
+	  $(call lp_pnr,fast/start_cells.tcl,$(@D)/start_cells.log)
+	grep -h "spare groups:" $(@D)/spares.log | tail -1
+
+$(FAST_BUILD)/stamps/eco.md5: $(FAST_BUILD)/spares/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/route.tcl \
+  $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(FAST_BUILD)/eco/$(DESIGN).odb: $(FAST_BUILD)/stamps/eco.md5
+	@mkdir -p $(@D)
+	ECO_FROM=$(FAST_BUILD)/spares/$(DESIGN).odb ECO_START_CELLS=$(FAST_BUILD)/spares/start_cells.txt ECO_STAGE=$(@D) \
+	  $(call lp_pnr,eco/route.tcl,$(@D)/route.log)
+	cat $(@D)/figures.txt
+
+endif
+
+fast-eco:
+	$(FAST_MAKE) lp-eco
+fast-final:
+	$(FAST_MAKE) lp-final
+fast-gds:
+	$(FAST_MAKE) lp-gds
+fast-views:
+	$(FAST_MAKE) lp-views
+
+# CHECKS AND SIGN-OFF
+# The checks of 1.3 on the 1.4 layout (bench, proofs of the 1.3 change, top-level equivalence against
+# 1.2, final netlist against synthesis, macro positions, clock table, earlier DEFs, clocks, scan,
+# X-propagation, views), then the checks of 1.4's own.
+fast-checks: fast-views
+	status=0; \
+	$(FAST_MAKE) -k lp-checks || status=1; \
+	$(MAKE) -k fast-own-checks || status=1; \
+	exit $$status
+
+fast-own-checks: fast-sdc-check
+
+fast-signoff: fast-gds fast-views
+	signoff run signoff/$(DESIGN)-fast.toml $(SIGNOFF_OPTIONS)
+
+# CI
+# The 1.4 lock, design and bench checks, the constraints' derivation, and the early check of the 1.4
+# level on its synthesized netlist.
+ci-fast: fast-synth fast-sdc-check
+	signoff run signoff/$(DESIGN)-fast.toml --only lock,design,bench --out build/signoff-ci-fast
+	signoff run signoff/$(DESIGN)-fast.toml --early $(FAST_BUILD)/synth/$(DESIGN).v --out build/signoff-early-fast
