@@ -97,3 +97,21 @@ fast-signoff: fast-gds fast-views
 ci-fast: fast-synth fast-sdc-check
 	signoff run signoff/$(DESIGN)-fast.toml --only lock,design,bench --out build/signoff-ci-fast
 	signoff run signoff/$(DESIGN)-fast.toml --early $(FAST_BUILD)/synth/$(DESIGN).v --out build/signoff-early-fast
+
+# PATH CENSUS
+# The sign-off's timing of a layout against the 1.4 limits, its failing endpoints sorted into groups,
+# and the worst path of each group reported again at full detail on the same parasitics (runs R51).
+CENSUS_LAYOUT ?= build/lp13
+CENSUS_DIR ?= build/census_$(notdir $(CENSUS_LAYOUT))
+CENSUS_MARGIN_NS ?= 0.3
+
+.PHONY: fast-census
+fast-census:
+	signoff run signoff/$(DESIGN)-fast.toml -D layout=$(CENSUS_LAYOUT) --only timing --out $(CENSUS_DIR) | tail -12
+	@mkdir -p $(CENSUS_DIR)/paths
+	python3 runs/r51_census.py group $(CENSUS_DIR)/timing/func/$(SLOW_CORNER)/sta.tsv $(CENSUS_DIR)/paths/groups.tsv $(CENSUS_MARGIN_NS)
+	CENSUS_LIBS="$(SLOW_LIB) $(MACRO_LIB)" CENSUS_ODB=$(CENSUS_LAYOUT)/final/$(DESIGN).odb \
+	  CENSUS_SPEF=$(CENSUS_DIR)/parasitics/$(SLOW_CORNER).spef CENSUS_SDC=$(FAST_SDC) CENSUS_GROUPS=$(CENSUS_DIR)/paths/groups.tsv \
+	  CENSUS_OUT=$(CENSUS_DIR)/paths $(PNR) -log $(CENSUS_DIR)/paths/census.log runs/r51_census.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CENSUS_DIR)/paths/census.log; exit 1; }
+	python3 runs/r51_census.py summarize $(CENSUS_DIR)/paths/groups.tsv $(CENSUS_DIR)/paths $(CENSUS_DIR)/paths/census.rst

@@ -495,3 +495,15 @@ count). Area is placed standard-cell area without fill and taps.
      - 53,359
      - 543,276
      - ``r49_clean_signoff_four.rst``
+   * - R51
+     - path census of the R49 layout of 1.3 against the 1.4 limits
+       (``--only timing``, 11.63 ns): 95 endpoints fail, 90 of them from
+       ``u_sequencer.mf_buffer``
+     - -0.387
+     - -11.2
+     - +0.119
+     -
+     -
+     - 53,359
+     - 543,276
+     - ``r51_path_census.rst``
