@@ -131,8 +131,13 @@ foreach row [$block getRows] {
 }
 
 # GROUP COUNT
-# One group serves about 3,000 placed cells, which makes the spares about 0.45% of the cells.
-set group_count [expr {int(ceil($cells / 3000.0))}]
+# One group serves about 3,000 placed cells, which makes the spares about 0.45% of the cells. A later
+# layout that must carry exactly the groups of 1.1 names their count in SPARES_GROUPS.
+if {[info exists ::env(SPARES_GROUPS)]} {
+    set group_count $::env(SPARES_GROUPS)
+} else {
+    set group_count [expr {int(ceil($cells / 3000.0))}]
+}
 
 # TARGET POINTS
 # The targets start at the medians of equal-count parts of the logic, cut in two along the longer side
