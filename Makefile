@@ -131,6 +131,7 @@ ci:
 	$(MAKE) ci-eco
 	$(MAKE) ci-metal
 	$(MAKE) ci-lp
+	$(MAKE) ci-fast
 
 clean:
 	rm -rf $(BUILD)
@@ -141,6 +142,7 @@ include eco/eco.mk
 include eco/metal/metal.mk
 include lp/lp.mk
 include fast/fast.mk
+include fast/checks.mk
 include lp/checks.mk
 include lp/correlate/correlate.mk
 include lp/power.mk

@@ -9,7 +9,8 @@ FAST_SDC := constraints/fast/func.sdc
 FAST_RTL_PATCHES :=
 FAST_PATCHES = $(LP_PATCHES) $(FAST_RTL_PATCHES)
 FAST_MAKE = $(MAKE) LP_BUILD=$(FAST_BUILD) LP_PATCHES="$(FAST_PATCHES)" FUNC_SDC=$(FAST_SDC) LP_TRIAL=$(FAST_SETTINGS) \
-  LP_INSERTION_TO=eco_clock LP_EARLIER_SUMS=fast/earlier_defs.md5 LP_EARLIER_RELEASES="flow eco11 eco12 lp13"
+  LP_INSERTION_TO=eco_clock LP_EARLIER_SUMS=fast/earlier_defs.md5 LP_EARLIER_RELEASES="flow eco11 eco12 lp13" \
+  LP_BENCH_RUNS=$(FAST_RUNS)
 # A trial names a settings file of its own in FAST_SETTINGS, which sources fast/settings.tcl first.
 FAST_SETTINGS ?= fast/settings.tcl
 
@@ -23,6 +24,17 @@ fast-sdc-check: constraints/func.sdc constraints/fast/derive_sdc.py
 	python3 constraints/fast/derive_sdc.py constraints/func.sdc $(FAST_BUILD)/checks/func.sdc
 	diff $(FAST_SDC) $(FAST_BUILD)/checks/func.sdc || { echo "fast-sdc-check: FAIL, $(FAST_SDC) is not derived from constraints/func.sdc"; exit 1; }
 	@echo "fast-sdc-check: pass, $(FAST_SDC) equals its derivation from constraints/func.sdc"
+
+# RUN LIST
+# The testbench runs core_clk at 12.82 ns unless told otherwise, so every run of 1.4 gives the period,
+# as the runs of fast/design.json do, and the power of the workload is read at 86 MHz.
+FAST_PERIOD_NS := 11.63
+FAST_RUNS := $(FAST_BUILD)/src/runs.txt
+
+$(FAST_RUNS): $(FAST_BUILD)/src/sources.md5
+	sed 's/$$/ +period_ns=$(FAST_PERIOD_NS)/' $(FAST_BUILD)/src/tb/runs.txt > $@
+	python3 -c 'import json, sys; runs = json.load(open("fast/design.json"))["bench"]["plusargs"]; \
+	  sys.exit(0 if runs == open("$@").read().splitlines() else "$@ differs from the runs of fast/design.json")'
 
 # STAGES OF 1.3
 fast-sources:
@@ -42,14 +54,17 @@ ifeq ($(LP_BUILD),$(FAST_BUILD))
 
 # SPARE CELLS
 # The spares of 1.1, in the same kinds, counts and 20 groups, go in after the clock tree and every
-# repair, so that no flop of them can join the tree or a chain. Every cell that stood before is kept in
-# size and place while the ties are routed.
+# repair, so that no flop of them can join the tree or a chain. 1.4 holds more cells than 1.1, so the
+# group count is given rather than derived. Every cell that stood before is kept in size and place
+# while the ties are routed.
+FAST_SPARE_GROUPS := 20
+
 $(FAST_BUILD)/stamps/spares.md5: $(FAST_BUILD)/eco_clock/$(DESIGN).odb flow/setup.tcl eco/spares.tcl fast/start_cells.tcl FORCE
 	$(stamp)
 
 $(FAST_BUILD)/spares/$(DESIGN).odb: $(FAST_BUILD)/stamps/spares.md5
 	@mkdir -p $(@D)
-	SPARES_FROM=$(FAST_BUILD)/eco_clock/$(DESIGN).odb SPARES_TO=$@ SPARES_TABLE=$(@D)/spares.csv \
+	SPARES_FROM=$(FAST_BUILD)/eco_clock/$(DESIGN).odb SPARES_TO=$@ SPARES_TABLE=$(@D)/spares.csv SPARES_GROUPS=$(FAST_SPARE_GROUPS) \
 	  $(call lp_pnr,eco/spares.tcl,$(@D)/spares.log)
 	START_CELLS_FROM=$(FAST_BUILD)/eco_clock/$(DESIGN).odb START_CELLS=$(@D)/start_cells.txt \
 	  $(call lp_pnr,fast/start_cells.tcl,$(@D)/start_cells.log)
@@ -86,17 +101,19 @@ fast-checks: fast-views
 	$(MAKE) -k fast-own-checks || status=1; \
 	exit $$status
 
-fast-own-checks: fast-sdc-check
+fast-own-checks: fast-sdc-check fast-spares fast-spares-fault
 
 fast-signoff: fast-gds fast-views
 	signoff run signoff/$(DESIGN)-fast.toml $(SIGNOFF_OPTIONS)
 
 # CI
 # The 1.4 lock, design and bench checks, the constraints' derivation, and the early check of the 1.4
-# level on its synthesized netlist.
-ci-fast: fast-synth fast-sdc-check
+# level on its floorplan with taps and grid. The placement needs the 1.2 layout, which CI does not
+# build, and the synthesized netlist has no chains yet to match the scan_in bound.
+ci-fast: fast-sdc-check
+	$(FAST_MAKE) lp-grid
 	signoff run signoff/$(DESIGN)-fast.toml --only lock,design,bench --out build/signoff-ci-fast
-	signoff run signoff/$(DESIGN)-fast.toml --early $(FAST_BUILD)/synth/$(DESIGN).v --out build/signoff-early-fast
+	signoff run signoff/$(DESIGN)-fast.toml --early $(FAST_BUILD)/grid/$(DESIGN).def --out build/signoff-early-fast
 
 # PATH CENSUS
 # The sign-off's timing of a layout against the 1.4 limits, its failing endpoints sorted into groups,

@@ -88,18 +88,19 @@ clocks: $(CLOCK_REPORTS)
 $(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).def flow/clock_report.tcl $(FUNC_SDC) constraints/shift.sdc
 	mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
 	slew=$$( [ $$corner = tt_025C_1v80 ] && echo 150 || echo 1500 ); \
+	sdc=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo constraints/$$mode.sdc ); \
 	CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LIB=$(CELLS)/lib/sky130_fd_sc_hd__$$corner.lib CLOCK_SLEW_PS=$$slew \
-	CLOCK_SDC=constraints/$$mode.sdc CLOCK_DEF=$< CLOCK_REPORT=$@ $(FLOW_ENV) \
+	CLOCK_SDC=$$sdc CLOCK_DEF=$< CLOCK_REPORT=$@ $(FLOW_ENV) \
 	  $(PNR) -log $(@:.rpt=.log) flow/clock_report.tcl > /dev/null 2>&1 || { cat $@ 2>/dev/null | grep "CLOCK FAIL" | head -20; tail -5 $(@:.rpt=.log); }
 	test -f $@
 
 # SIGN-OFF
 # Rebuilds every stage that is out of date, from synthesis to the GDS and the views: release 1.0, the
-# 1.1 ECO on its database, the 1.2 metal change on that one, and release 1.3 in a build of its own on
-# the 1.2 floorplan. It runs the project's own checks on the four layouts and the sign-off command on
-# the four configurations. 1.3 is built beside the checks and sign-off runs of the earlier three, and
-# its log is build/lp13-build.log. The hand-off views are in build/flow/views, build/eco11/views,
-# build/eco12/views and build/lp13/views.
+# 1.1 ECO on its database, the 1.2 metal change on that one, and releases 1.3 and 1.4 in builds of
+# their own on the 1.2 floorplan. It runs the project's own checks on the five layouts and the sign-off
+# command on the five configurations. 1.3 and 1.4 are built beside the checks and sign-off runs of the
+# earlier three, and their logs are build/lp13-build.log and build/fast14-build.log. The hand-off views
+# are in build/flow/views, build/eco11/views, build/eco12/views, build/lp13/views and build/fast14/views.
 # SIGNOFF_OPTIONS passes options to the sign-off command, such as --record after a change that moves
 # the recorded figures.
 SIGNOFF_OPTIONS ?=
@@ -111,6 +112,7 @@ signoff:
 	$(MAKE) metal-gds metal-views metal-tables
 	status=0; \
 	{ $(MAKE) lp-gds lp-views > build/lp13-build.log 2>&1; echo $$? > build/lp13-build.status; } & \
+	{ $(MAKE) fast-gds fast-views > build/fast14-build.log 2>&1; echo $$? > build/fast14-build.status; } & \
 	$(MAKE) -k check equiv clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault xcheck xcheck-fault \
 	  views-check views-check-fault macro-slots macro-slots-fault || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
@@ -123,4 +125,8 @@ signoff:
 	[ "$$(cat build/lp13-build.status 2>/dev/null)" = 0 ] || { echo "make signoff: the 1.3 build failed, see build/lp13-build.log"; exit 1; }; \
 	$(MAKE) -k lp-checks || status=1; \
 	signoff run signoff/$(DESIGN)-lp.toml $(SIGNOFF_OPTIONS) || status=1; \
+	tail -5 build/fast14-build.log; \
+	[ "$$(cat build/fast14-build.status 2>/dev/null)" = 0 ] || { echo "make signoff: the 1.4 build failed, see build/fast14-build.log"; exit 1; }; \
+	$(MAKE) -k fast-checks || status=1; \
+	signoff run signoff/$(DESIGN)-fast.toml $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status

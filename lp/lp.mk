@@ -43,8 +43,11 @@ ci-lp: lp-sources
 lp-synth: lp-sources
 	$(LP_SUBMAKE) $(LP_BUILD)/synth/$(DESIGN).v
 
-lp-bench: lp-sources
-	$(MAKE) bench BENCH_DIR=$(LP_BUILD)/bench BENCH_RTL="$(LP_SOURCES)" BENCH_TB="$(LP_BENCH_TB)" BENCH_RUNS=$(LP_SRC)/tb/runs.txt
+# A later release may give its own run list in LP_BENCH_RUNS.
+LP_BENCH_RUNS ?= $(LP_SRC)/tb/runs.txt
+
+lp-bench: lp-sources $(LP_BENCH_RUNS)
+	$(MAKE) bench BENCH_DIR=$(LP_BUILD)/bench BENCH_RTL="$(LP_SOURCES)" BENCH_TB="$(LP_BENCH_TB)" BENCH_RUNS=$(LP_BENCH_RUNS)
 
 # FLOORPLAN AND GRID
 lp-grid: lp-sources
