@@ -44,8 +44,12 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_WORK)/model.sdc $(VIE
 	$(call view_step,model,model_$*,VIEW_CORNER=$* VIEW_LIB=$(call lib_of,$*) VIEW_SDC=$(VIEW_WORK)/model.sdc $(PNR))
 	test -s $@
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN)_$(SLOW_CORNER).spef $(VIEW_INPUTS)
-	$(call view_step,constraints,constraints_$*,VIEW_MODE=$* VIEW_SDC=$< VIEW_CORNER=$(SLOW_CORNER) VIEW_LIB=$(call lib_of,$(SLOW_CORNER)) $(PNR))
+$(VIEWS)/$(DESIGN)_func.sdc: $(FUNC_SDC)
+$(VIEWS)/$(DESIGN)_shift.sdc: constraints/shift.sdc
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_$(SLOW_CORNER).spef $(VIEW_INPUTS)
+	test $(words $(filter %.sdc,$^)) -eq 1
+	$(call view_step,constraints,constraints_$*,VIEW_MODE=$* VIEW_SDC=$(filter %.sdc,$^) VIEW_CORNER=$(SLOW_CORNER) VIEW_LIB=$(call lib_of,$(SLOW_CORNER)) $(PNR))
 	test -s $@
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v &: $(VIEW_INPUTS)

@@ -33,3 +33,10 @@ max = 121.19
 [[goal]]
 figure = "cell_area_um2"
 max = 595658
+
+# FAULTS
+# A macro clock gate that opens only for writes must fail the bench, whose reads then return stale data.
+[[fault]]
+name = "macro_gate_writes_only"
+build = "sed -i 's/\\.enable      (cs),/.enable      (cs \\&\\& we),/' build/fast14/src/rtl/sic_sram.sv"
+fails = "bench"
