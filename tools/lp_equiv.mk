@@ -98,7 +98,7 @@ lp-equiv-top: lp-proof-inputs $(MACRO_LIB)
 	@$(call lp_top_run,$(LP_TOP_DIR)); \
 	[ $$code -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(LP_TOP_DIR)/equiv.log \
 	  || { echo "lp-equiv-top: FAIL, exit $$code, log $(LP_TOP_DIR)/equiv.log"; exit 1; }; \
-	echo "lp-equiv-top: pass, the 1.3 top equals the 1.2 top at every port, register and macro pin but clk0"
+	echo "lp-equiv-top: pass, the top of $(LP_BUILD)/synth equals the 1.2 top at every port, register and macro pin but clk0"
 
 lp-equiv-top-fault: lp-proof-inputs $(MACRO_LIB)
 	rm -rf $(LP_TOP_FAULT_DIR).src && cp -r $(LP_PROOF_DIR)/release13 $(LP_TOP_FAULT_DIR).src
