@@ -310,6 +310,56 @@ level passes ``scan_en`` to its ten instances.
 the port-register clock table; the insertion stage of R47 mends them, and
 the clean run R49 passes all nine.
 
+The sign-off counts 2,405 excepted endpoints for 1.3 against 2,361 for 1.0
+to 1.2, under the same 13 exceptions (R49). The figure adds up, for each path
+exception and each mode at the slow corner, the endpoints that its paths
+reach, so an endpoint under a ``set_max_delay`` and ``set_false_path
+-hold`` pair counts twice. The difference comes from the restitched scan
+chains, not from the macro clock gates, whose enables are timed in
+``core_clk`` outside every exception:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - 1.2
+     - 1.3
+   * - reset bound and hold false path
+     - ``func``
+     - 6 + 6
+     - 6 + 6
+   * - ``apb_clk`` to ``core_clk`` bound and hold false path
+     - ``func``
+     - 146 + 146
+     - 158 + 158
+   * - ``core_clk`` to ``apb_clk`` bound and hold false path
+     - ``func``
+     - 92 + 92
+     - 104 + 104
+   * - ``scan_in`` to ``apb_clk`` bound
+     - ``func``
+     - 5
+     - 3
+   * - reset bound and hold false path
+     - ``shift``
+     - 934 + 934
+     - 933 + 933
+
+- The scan data pins are timed in ``func``, so every chain link between a
+  ``core_clk`` and an ``apb_clk`` flop is an endpoint of a crossing. The
+  chains of 1.3 change clock 123 times against 97, which adds 12 endpoints
+  in each direction, each counted twice (+48). The functional crossings
+  reach the same 95 and 41 data pins in both releases.
+- Chains 4, 6 and 7 start at an APB flop in 1.3, against chains 3 to 7 in
+  1.2 (-2 on the ``scan_in`` bound).
+- 1.2 has an antenna diode on a core reset net whose pin counts as an
+  endpoint of the shift reset pair. 1.3 has none (-2).
+
+The endpoint names behind these counts were rebuilt from the sign-off's
+endpoint tables, since it writes only the count of each exception. The
+hold side and the other corners were not counted.
+
 Not checked
 -----------
 

@@ -14,7 +14,7 @@ FAST_MAKE = $(MAKE) LP_BUILD=$(FAST_BUILD) LP_PATCHES="$(FAST_PATCHES)" FUNC_SDC
 # A trial names a settings file of its own in FAST_SETTINGS, which sources fast/settings.tcl first.
 FAST_SETTINGS ?= fast/settings.tcl
 
-.PHONY: fast-sources fast-sdc fast-sdc-check fast-synth fast-bench fast-place fast-cts fast-route fast-eco fast-final \
+.PHONY: fast-sources fast-sdc-check fast-sdc-check-fault fast-synth fast-bench fast-place fast-cts fast-route fast-eco fast-final \
   fast-gds fast-views fast-checks fast-own-checks fast-signoff ci-fast
 
 # CONSTRAINTS
@@ -24,6 +24,20 @@ fast-sdc-check: constraints/func.sdc constraints/fast/derive_sdc.py
 	python3 constraints/fast/derive_sdc.py constraints/func.sdc $(FAST_BUILD)/checks/func.sdc
 	diff $(FAST_SDC) $(FAST_BUILD)/checks/func.sdc || { echo "fast-sdc-check: FAIL, $(FAST_SDC) is not derived from constraints/func.sdc"; exit 1; }
 	@echo "fast-sdc-check: pass, $(FAST_SDC) equals its derivation from constraints/func.sdc"
+
+# The broken copy keeps the falling-edge uncertainty of 12.82 ns, and the comparison must fail on that
+# line alone. A source without its period line must stop the derivation.
+fast-sdc-check-fault: constraints/func.sdc constraints/fast/derive_sdc.py
+	@mkdir -p $(FAST_BUILD)/checks/fault
+	python3 constraints/fast/derive_sdc.py constraints/func.sdc $(FAST_BUILD)/checks/fault/func.sdc
+	sed 's/-rise_to \[get_clocks core_clk\] 0.609$$/-rise_to [get_clocks core_clk] 0.645/' $(FAST_SDC) > $(FAST_BUILD)/checks/fault/stale.sdc
+	! diff $(FAST_BUILD)/checks/fault/stale.sdc $(FAST_BUILD)/checks/fault/func.sdc > $(FAST_BUILD)/checks/fault/stale.diff
+	test $$(grep -c '^[<>]' $(FAST_BUILD)/checks/fault/stale.diff) -eq 2
+	grep -q '^< .*-fall_from .* 0.645$$' $(FAST_BUILD)/checks/fault/stale.diff
+	grep -v '^create_clock -name core_clk' constraints/func.sdc > $(FAST_BUILD)/checks/fault/no_period.sdc
+	! python3 constraints/fast/derive_sdc.py $(FAST_BUILD)/checks/fault/no_period.sdc $(FAST_BUILD)/checks/fault/none.sdc
+	test ! -e $(FAST_BUILD)/checks/fault/none.sdc
+	@echo "fast-sdc-check failed on the constraints with the 12.82 ns falling-edge uncertainty, and the derivation stopped without the period line"
 
 # RUN LIST
 # The testbench runs core_clk at 12.82 ns unless told otherwise, so every run of 1.4 gives the period,
@@ -101,17 +115,17 @@ fast-checks: fast-views
 	$(MAKE) -k fast-own-checks || status=1; \
 	exit $$status
 
-fast-own-checks: fast-sdc-check fast-spares fast-spares-fault
+fast-own-checks: fast-sdc-check fast-sdc-check-fault fast-spares fast-spares-fault
 
 fast-signoff: fast-gds fast-views
 	signoff run signoff/$(DESIGN)-fast.toml $(SIGNOFF_OPTIONS)
 
 # CI
-# The 1.4 lock, design and bench checks, the constraints' derivation, and the early check of the 1.4
-# level on its floorplan with taps and grid. The placement needs the 1.2 layout, which CI does not
+# The 1.4 lock, design and bench checks, the constraints' derivation, the top-level equivalence of the
+# 1.4 synthesis against 1.2, and the early check of the 1.4 level on its floorplan with taps and grid. The placement needs the 1.2 layout, which CI does not
 # build, and the synthesized netlist has no chains yet to match the scan_in bound.
-ci-fast: fast-sdc-check
-	$(FAST_MAKE) lp-grid
+ci-fast: fast-sdc-check fast-sdc-check-fault
+	$(FAST_MAKE) lp-grid lp-equiv-top
 	signoff run signoff/$(DESIGN)-fast.toml --only lock,design,bench --out build/signoff-ci-fast
 	signoff run signoff/$(DESIGN)-fast.toml --early $(FAST_BUILD)/grid/$(DESIGN).def --out build/signoff-early-fast
 
