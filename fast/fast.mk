@@ -10,7 +10,7 @@ FAST_RTL_PATCHES :=
 FAST_PATCHES = $(LP_PATCHES) $(FAST_RTL_PATCHES)
 FAST_MAKE = $(MAKE) LP_BUILD=$(FAST_BUILD) LP_PATCHES="$(FAST_PATCHES)" FUNC_SDC=$(FAST_SDC) LP_TRIAL=$(FAST_SETTINGS) \
   LP_INSERTION_TO=eco_clock LP_EARLIER_SUMS=fast/earlier_defs.md5 LP_EARLIER_RELEASES="flow eco11 eco12 lp13" \
-  LP_BENCH_RUNS=$(FAST_RUNS)
+  LP_BENCH_RUNS=$(FAST_RUNS) LP_ECO_OPTIONS=ECO_RIP_UP=1
 # A trial names a settings file of its own in FAST_SETTINGS, which sources fast/settings.tcl first.
 FAST_SETTINGS ?= fast/settings.tcl
 
@@ -64,7 +64,8 @@ fast-cts:
 fast-route:
 	$(FAST_MAKE) lp-route
 
-ifeq ($(LP_BUILD),$(FAST_BUILD))
+# Only the 1.4 sub-make of the 1.3 rules, not the 1.0 sub-make inside it, takes these stages.
+ifeq ($(LP_BUILD):$(filter-out $(FAST_BUILD),$(BUILD)),$(FAST_BUILD):$(BUILD))
 
 # SPARE CELLS
 # The spares of 1.1, in the same kinds, counts and 20 groups, go in after the clock tree and every

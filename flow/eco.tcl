@@ -72,7 +72,52 @@ proc eco_round {edits} {
         if {$left == 0} break
         detailed_route -output_drc $::reports/drc.rpt -verbose 1
     }
+    if {[info exists ::env(ECO_RIP_UP)] && $::env(ECO_RIP_UP)} { rip_up_violations }
     return [llength $eco_nets]
+}
+
+# RIP-UP
+# A crowded channel mouth can leave a few violations that further calls of the router do not clear.
+# With ECO_RIP_UP set, the nets that the report names lose their wires and are routed again from
+# new global routes, up to three times. An incremental global route takes only nets whose pins were
+# touched, so one pin of each is connected again.
+proc rip_up_violations {} {
+    set block $::block
+    for {set round 0} {$round < 3} {incr round} {
+        set channel [open $::reports/drc.rpt]
+        set report [read $channel]
+        close $channel
+        set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $report]]
+        set nets {}
+        foreach name $names {
+            set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            lappend nets $net
+        }
+        puts "router violations before rip-up round $round: [regexp -all -line {^\s*violation type} $report], on [llength $nets] nets"
+        if {![llength $nets]} return
+
+        global_route -start_incremental
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            set iterm [lindex [$net getITerms] 0]
+            if {$iterm eq ""} continue
+            set inst [$iterm getInst]
+            set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+            $net setDoNotTouch 0
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $net setDoNotTouch [lindex $held 0]
+            $inst setDoNotTouch [lindex $held 1]
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::reports/drc.rpt -verbose 1
+    }
+    set channel [open $::reports/drc.rpt]
+    puts "router violations after rip-up: [regexp -all -line {^\s*violation type} [read $channel]]"
+    close $channel
 }
 
 # CLOCK LEAVES
