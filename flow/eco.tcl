@@ -165,13 +165,16 @@ proc split_clock_leaves {bound} {
 
 # EDITS
 # Slew and load misses that only the extracted wires show are repaired first, then hold is padded at
-# the fast corner and setup repaired at the slow one. The slew and load margin covers the sign-off's
+# the fast corner and setup repaired at the slow one. With ECO_HOLD_ONLY_MISSES set, hold is repaired
+# only if an endpoint misses the margin, since the repair otherwise pads endpoints that meet it. The slew and load margin covers the sign-off's
 # 5% net derate. The setup margin covers the difference between these parasitics and the sign-off
 # extraction, which left one builder path 0.13 ns short after a repair without margin.
 set eco_nets [eco_round {
     if {![info exists ::env(ECO_CLOCK_SPLIT)] || $::env(ECO_CLOCK_SPLIT)} { split_clock_leaves 0.20 }
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -hold -hold_margin 0.05
+    if {![info exists ::env(ECO_HOLD_ONLY_MISSES)] || !$::env(ECO_HOLD_ONLY_MISSES) || [worst_slack -min -corner fast] < 0.05} {
+        repair_timing -hold -hold_margin 0.05
+    }
     repair_timing -setup -setup_margin 0.15
 }]
 

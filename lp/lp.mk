@@ -104,8 +104,10 @@ $(LP_BUILD)/route/$(DESIGN).odb: $(LP_BUILD)/stamps/route.md5
 # already holds 1.2's and another one would move its sinks off 1.2's arrival. A second functional round
 # mends the slew misses that the first left after its last reroute, and the shift round comes last.
 LP_ECO_COMMON = flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl
-# A later release may pass more settings to the ECO script in LP_ECO_OPTIONS.
+# A later release may pass more settings to the ECO script in LP_ECO_OPTIONS, and to its shift round
+# in LP_ECO_SHIFT_OPTIONS.
 LP_ECO_OPTIONS ?=
+LP_ECO_SHIFT_OPTIONS ?=
 
 $(LP_BUILD)/stamps/eco_func.md5: $(LP_BUILD)/route/$(DESIGN).odb $(LP_ECO_COMMON) $(FUNC_SDC) FORCE
 	$(stamp)
@@ -127,7 +129,8 @@ $(LP_BUILD)/stamps/eco_shift.md5: $(LP_BUILD)/eco_limits/$(DESIGN).odb $(LP_ECO_
 
 $(LP_BUILD)/eco_shift/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_shift.md5
 	@mkdir -p $(@D)
-	ECO_FROM=eco_limits ECO_TO=eco_shift ECO_SDC=constraints/shift.sdc ECO_CLOCK_SPLIT=0 $(LP_ECO_OPTIONS) $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
+	ECO_FROM=eco_limits ECO_TO=eco_shift ECO_SDC=constraints/shift.sdc ECO_CLOCK_SPLIT=0 $(LP_ECO_OPTIONS) $(LP_ECO_SHIFT_OPTIONS) \
+	  $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
 
 # PORT-REGISTER INSERTION
 # The last stage resizes four cells of the routed tree, so that the port registers' insertion and
