@@ -9,7 +9,8 @@ output framing. Rows E1 on came from release 1.1, which changes the error
 counts, and rows M1 to M5 from the review of release 1.2, a metal-only
 change on the 1.1 layout. Row E8 is a fault of release 1.1 that 1.2 fixes.
 Rows P1 to P7 came from the review of release 1.3, the low-power layout of
-the 1.2 function.
+the 1.2 function, and rows S1 to S8 from the review of release 1.4, the
+86 MHz grade of the 1.2 function.
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +394,78 @@ the 1.2 function.
        repair's cells, with the wire model within 0.034 ns. 1.3 keeps the
        shift hold buffers from those edits and repairs shift hold at 0.1 ns.
      - R41; hold at ``ff_n40C_1v95`` in both modes at the sign-off of R49
+   * - S1
+     - A new tree moves the ``core_clk`` mean at the port registers (a new
+       tree for 1.3 left it 120 ps late at ss, R42). The chip clocks its
+       neighbours by 1.2's insertion, so a port budget loses the difference
+       while the sign-off, which counts from the block's own mean, passes.
+     - serious
+     - 1.4 takes over 1.2's tree cell for cell, as 1.3 does, with the same
+       insertion stage, and schedules no skew on port registers. The mean
+       stays within 20 ps of 1.2's and the largest offset no larger, at
+       every clock, mode and corner of 1.2's table.
+     - ``make lp-clock-table-check`` on the 1.4 layout and its fault target,
+       in ``make fast-checks``
+   * - S2
+     - The testbench runs ``core_clk`` at 12.82 ns unless given
+       ``+period_ns``, so power read from such runs is 78 MHz activity,
+       about 5 mW below the 86 MHz figure.
+     - serious
+     - Every run of the 1.4 run list (``fast/design.json``) gives
+       ``+period_ns=11.63``, and the project's own bench list is made from the
+       1.3 list with the period added and held equal to it.
+     - the workload log line and the sign-off power figure in the 1.4 run
+       record
+   * - S3
+     - Skew scheduled on setup slack alone costs hold at ff by about a third
+       of the skew, on short paths and scan-in hops that share the tree, and
+       the hold buffers that follow take back the gain and cost power.
+     - serious
+     - Skew only where hold at ff in both modes is at least the skew divided
+       by 2.8, with the hold buffers counted in each trial's power. The first
+       1.4 layout met 11.63 ns without scheduled skew, so none is scheduled.
+     - hold at ``ff_n40C_1v95`` in both modes and the power figure of the
+       1.4 sign-off
+   * - S4
+     - Releasing a miss at the best period that signs off needs a slower
+       limits file and hands the chip views of a part that cannot run at 86
+       MHz under an unchanged ``ID``.
+     - serious
+     - The 11.63 ns limit stays. A miss would be listed in
+       ``signoff/pending`` with its best slack, the limiting group and the
+       pipeline change it needs, and nothing would move to a slower period.
+     - ``signoff run signoff/prattle_sic-fast.toml``
+   * - S5
+     - The 1.4 level is the only one with a new SDC and period, yet CI would
+       first see an SDC that disagrees with the 11.63 ns limits in the
+       three-hour ``make signoff``.
+     - minor
+     - CI runs ``signoff run --early`` on the 1.4 floorplan with its taps and
+       grid (the placement needs the 1.2 layout, which CI does not build),
+       beside the 1.4 lock, design and bench checks.
+     - ``make ci-fast``, in CI
+   * - S6
+     - The crossing bounds and the falling-edge uncertainty of the
+       functional SDC are tied to 12.82 ns.
+     - minor
+     - ``constraints/fast/func.sdc`` is generated from the 1.0 constraints by
+       ``constraints/fast/derive_sdc.py``: period 11.63 ns, setup uncertainty
+       0.349 ns, falling-edge uncertainty 0.609 ns (the 0.26 ns duty-cycle
+       allowance stays in ns) and both crossing bounds 11.63 ns.
+     - ``make fast-sdc-check`` and its fault target; the early check and the
+       sign-off's ``sdc`` check on the 1.4 SDC
+   * - S7
+     - The plan cited the first trial placements (+0.003 ns) as the
+       ideal-clock starting point; the committed floorplan placed at +0.663
+       ns (R04).
+     - minor
+     - Corrected in the plan.
+     - none needed
+   * - S8
+     - Spare flops placed before the tree in a full flow could be hung on
+       the tree or stitched into a chain.
+     - minor
+     - 1.4 adds the spares after every repair, with 1.1's script and 1.1's
+       20 groups, and routes only their ties.
+     - ``make fast-spares`` and its fault target (a spare flop's clock on a
+       clock net, a spare flop's scan input on a chain, a missing spare)

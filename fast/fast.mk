@@ -136,10 +136,13 @@ ci-fast: fast-sdc-check fast-sdc-check-fault
 CENSUS_LAYOUT ?= build/lp13
 CENSUS_DIR ?= build/census_$(notdir $(CENSUS_LAYOUT))
 CENSUS_MARGIN_NS ?= 0.3
+# CENSUS_TIMED=1 reads the timing of a sign-off run already in CENSUS_DIR instead of starting one.
+CENSUS_TIMED ?= 0
 
 .PHONY: fast-census
 fast-census:
-	signoff run signoff/$(DESIGN)-fast.toml -D layout=$(CENSUS_LAYOUT) --only timing --out $(CENSUS_DIR) | tail -12
+	$(if $(filter 1,$(CENSUS_TIMED)),test -s $(CENSUS_DIR)/timing/func/$(SLOW_CORNER)/sta.tsv,\
+	  signoff run signoff/$(DESIGN)-fast.toml -D layout=$(CENSUS_LAYOUT) --only timing --out $(CENSUS_DIR) | tail -12)
 	@mkdir -p $(CENSUS_DIR)/paths
 	python3 runs/r51_census.py group $(CENSUS_DIR)/timing/func/$(SLOW_CORNER)/sta.tsv $(CENSUS_DIR)/paths/groups.tsv $(CENSUS_MARGIN_NS)
 	CENSUS_LIBS="$(SLOW_LIB) $(MACRO_LIB)" CENSUS_ODB=$(CENSUS_LAYOUT)/final/$(DESIGN).odb \
@@ -147,3 +150,18 @@ fast-census:
 	  CENSUS_OUT=$(CENSUS_DIR)/paths $(PNR) -log $(CENSUS_DIR)/paths/census.log runs/r51_census.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(CENSUS_DIR)/paths/census.log; exit 1; }
 	python3 runs/r51_census.py summarize $(CENSUS_DIR)/paths/groups.tsv $(CENSUS_DIR)/paths $(CENSUS_DIR)/paths/census.rst
+
+# POWER BREAKDOWN
+# The breakdown of lp/power.mk on the 1.4 layout, from the sign-off's power check of signoff/
+# prattle_sic-fast.toml and the 1.4 stages.
+FAST_POWER_STAGES = cts:func+shift=$(FAST_BUILD)/cts/$(DESIGN).def route:func=$(FAST_BUILD)/route/$(DESIGN).def \
+  eco_func:func=$(FAST_BUILD)/eco_func/$(DESIGN).def eco_limits:func=$(FAST_BUILD)/eco_limits/$(DESIGN).def \
+  eco_shift:shift=$(FAST_BUILD)/eco_shift/$(DESIGN).def eco_clock:-=$(FAST_BUILD)/eco_clock/$(DESIGN).def \
+  spares:-=$(FAST_BUILD)/spares/$(DESIGN).def spare_route:-=$(FAST_BUILD)/eco/$(DESIGN).def \
+  final_1_4:-=$(FAST_BUILD)/final/$(DESIGN).def
+
+.PHONY: fast-power-breakdown
+fast-power-breakdown:
+	$(MAKE) lp-power-breakdown LP_POWER_RUN=build/signoff/$(DESIGN)-fast LP_POWER_PLACED=$(FAST_BUILD)/place/$(DESIGN).def \
+	  LP_POWER_DEF=$(FAST_BUILD)/final/$(DESIGN).def LP_POWER_STAGES="$(FAST_POWER_STAGES)" \
+	  LP_POWER_HOLD_LOGS="cts:func=$(FAST_BUILD)/cts/cts.log cts:shift=$(FAST_BUILD)/cts/hold_shift.log" LP_POWER_OUT=build/fast14_power
