@@ -9,9 +9,13 @@ LP_PATCHES := eco/rtl.patch eco/tb.patch eco/metal/rtl.patch eco/metal/tb.patch 
 LP_SOURCES = $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(SOURCES))
 LP_BENCH_TB = $(patsubst tb/%,$(LP_SRC)/tb/%,$(BENCH_TB))
 LP_OLD_STAGES ?=
+# The functional constraints of this build. A later release names its own here, never in FUNC_SDC, so
+# that a rule of an earlier release which the checks reach keeps that release's constraints.
+LP_FUNC_SDC ?= constraints/func.sdc
 # Synthesis gates no register groups of its own, because 1.3 takes over 1.2's clock tree, whose roots
 # are the RTL's gates and the one group that synthesis gated in 1.0.
-LP_SUBMAKE = $(MAKE) BUILD=$(LP_BUILD) SOURCES="$(LP_SOURCES)" CHECKS_DIR=$(LP_BUILD)/checks SYNTH_CLOCK_GATING=0 $(LP_OLD_STAGES)
+LP_SUBMAKE = $(MAKE) BUILD=$(LP_BUILD) SOURCES="$(LP_SOURCES)" CHECKS_DIR=$(LP_BUILD)/checks SYNTH_CLOCK_GATING=0 \
+  FUNC_SDC=$(LP_FUNC_SDC) $(LP_OLD_STAGES)
 
 .PHONY: lp-sources lp-synth lp-bench lp-grid lp-place lp-cts lp-route lp-eco lp-final lp-gds lp-views lp-equiv lp-checks \
   lp-signoff ci-lp
@@ -56,7 +60,7 @@ lp-grid: lp-sources
 # LAYOUT STAGES
 # Each stage runs in the top make with the build folder of 1.3. LP_TRIAL names a file that sets other
 # settings for a trial run in a build folder of its own.
-LP_ENV = $(FLOW_ENV) BUILD=$(LP_BUILD) $(if $(LP_TRIAL),LP_TRIAL=$(LP_TRIAL))
+LP_ENV = $(FLOW_ENV) BUILD=$(LP_BUILD) FUNC_SDC=$(LP_FUNC_SDC) $(if $(LP_TRIAL),LP_TRIAL=$(LP_TRIAL))
 lp_pnr = $(LP_ENV) $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
 LP_COMMON = flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) lp/settings.tcl $(LP_TRIAL)
 
@@ -73,7 +77,7 @@ lp_stamp = @mkdir -p $(@D); md5sum $(filter-out FORCE,$^) $(LP_SINKS_DEF) > $@.n
   cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(LP_BUILD)/stamps/place.md5: $(LP_BUILD)/grid/$(DESIGN).odb $(LP_COMMON) lp/place.tcl lp/clock_tree.tcl flow/scan.tcl flow/congestion_map.py \
-  $(FUNC_SDC) constraints/shift.sdc FORCE
+  $(LP_FUNC_SDC) constraints/shift.sdc FORCE
 	$(lp_stamp)
 
 $(LP_BUILD)/place/$(DESIGN).odb: $(LP_BUILD)/stamps/place.md5
@@ -82,7 +86,7 @@ $(LP_BUILD)/place/$(DESIGN).odb: $(LP_BUILD)/stamps/place.md5
 	python3 flow/congestion_map.py $(@D)/congestion.rpt --def $(@D)/$(DESIGN).def --macro-lef $(MACRO_LEF) --out $(@D)
 	cat $(@D)/figures.txt
 
-$(LP_BUILD)/stamps/cts.md5: $(LP_BUILD)/place/$(DESIGN).odb $(LP_COMMON) lp/cts.tcl lp/clock_tree.tcl lp/hold_shift.tcl $(FUNC_SDC) constraints/shift.sdc FORCE
+$(LP_BUILD)/stamps/cts.md5: $(LP_BUILD)/place/$(DESIGN).odb $(LP_COMMON) lp/cts.tcl lp/clock_tree.tcl lp/hold_shift.tcl $(LP_FUNC_SDC) constraints/shift.sdc FORCE
 	$(lp_stamp)
 
 $(LP_BUILD)/cts/$(DESIGN).odb: $(LP_BUILD)/stamps/cts.md5
@@ -91,7 +95,7 @@ $(LP_BUILD)/cts/$(DESIGN).odb: $(LP_BUILD)/stamps/cts.md5
 	$(call lp_pnr,lp/hold_shift.tcl,$(@D)/hold_shift.log)
 	cat $(@D)/figures.txt $(@D)/figures_shift.txt
 
-$(LP_BUILD)/stamps/route.md5: $(LP_BUILD)/cts/$(DESIGN).odb $(LP_COMMON) lp/route.tcl $(FUNC_SDC) FORCE
+$(LP_BUILD)/stamps/route.md5: $(LP_BUILD)/cts/$(DESIGN).odb $(LP_COMMON) lp/route.tcl $(LP_FUNC_SDC) FORCE
 	$(stamp)
 
 $(LP_BUILD)/route/$(DESIGN).odb: $(LP_BUILD)/stamps/route.md5
@@ -109,19 +113,19 @@ LP_ECO_COMMON = flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl
 LP_ECO_OPTIONS ?=
 LP_ECO_SHIFT_OPTIONS ?=
 
-$(LP_BUILD)/stamps/eco_func.md5: $(LP_BUILD)/route/$(DESIGN).odb $(LP_ECO_COMMON) $(FUNC_SDC) FORCE
+$(LP_BUILD)/stamps/eco_func.md5: $(LP_BUILD)/route/$(DESIGN).odb $(LP_ECO_COMMON) $(LP_FUNC_SDC) FORCE
 	$(stamp)
 
 $(LP_BUILD)/eco_func/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_func.md5
 	@mkdir -p $(@D)
-	ECO_FROM=route ECO_TO=eco_func ECO_SDC=$(FUNC_SDC) ECO_CLOCK_SPLIT=0 $(LP_ECO_OPTIONS) $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
+	ECO_FROM=route ECO_TO=eco_func ECO_SDC=$(LP_FUNC_SDC) ECO_CLOCK_SPLIT=0 $(LP_ECO_OPTIONS) $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
 
-$(LP_BUILD)/stamps/eco_limits.md5: $(LP_BUILD)/eco_func/$(DESIGN).odb $(LP_ECO_COMMON) $(FUNC_SDC) FORCE
+$(LP_BUILD)/stamps/eco_limits.md5: $(LP_BUILD)/eco_func/$(DESIGN).odb $(LP_ECO_COMMON) $(LP_FUNC_SDC) FORCE
 	$(stamp)
 
 $(LP_BUILD)/eco_limits/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_limits.md5
 	@mkdir -p $(@D)
-	ECO_FROM=eco_func ECO_TO=eco_limits ECO_SDC=$(FUNC_SDC) ECO_CLOCK_SPLIT=0 $(LP_ECO_OPTIONS) $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
+	ECO_FROM=eco_func ECO_TO=eco_limits ECO_SDC=$(LP_FUNC_SDC) ECO_CLOCK_SPLIT=0 $(LP_ECO_OPTIONS) $(call lp_pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/figures.txt
 
 $(LP_BUILD)/stamps/eco_shift.md5: $(LP_BUILD)/eco_limits/$(DESIGN).odb $(LP_ECO_COMMON) constraints/shift.sdc FORCE
@@ -139,7 +143,7 @@ $(LP_BUILD)/eco_shift/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_shift.md5
 LP_INSERTION_TO ?= eco
 
 $(LP_BUILD)/stamps/$(LP_INSERTION_TO).md5: $(LP_BUILD)/eco_shift/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) \
-  lp/insertion.tcl $(FUNC_SDC) FORCE
+  lp/insertion.tcl $(LP_FUNC_SDC) FORCE
 	$(stamp)
 
 $(LP_BUILD)/$(LP_INSERTION_TO)/$(DESIGN).odb: $(LP_BUILD)/stamps/$(LP_INSERTION_TO).md5
