@@ -9,7 +9,7 @@ FAST_SDC := constraints/fast/func.sdc
 FAST_RTL_PATCHES :=
 FAST_PATCHES = $(LP_PATCHES) $(FAST_RTL_PATCHES)
 FAST_MAKE = $(MAKE) LP_BUILD=$(FAST_BUILD) LP_PATCHES="$(FAST_PATCHES)" LP_FUNC_SDC=$(FAST_SDC) LP_TRIAL=$(FAST_SETTINGS) \
-  LP_INSERTION_TO=eco_clock LP_EARLIER_SUMS=fast/earlier_defs.md5 LP_EARLIER_RELEASES="flow eco11 eco12 lp13" \
+  LP_INSERTION_TO=eco_clock LP_INSERTION_EDITS=fast/insertion.tcl LP_EARLIER_SUMS=fast/earlier_defs.md5 LP_EARLIER_RELEASES="flow eco11 eco12 lp13" \
   LP_BENCH_RUNS=$(FAST_RUNS) LP_ECO_OPTIONS=ECO_RIP_UP=1 LP_ECO_SHIFT_OPTIONS=ECO_HOLD_ONLY_MISSES=1
 # A trial names a settings file of its own in FAST_SETTINGS, which sources fast/settings.tcl first.
 FAST_SETTINGS ?= fast/settings.tcl

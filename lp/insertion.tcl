@@ -37,6 +37,9 @@ set edits {
     clkbuf_leaf_8_core_clk   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
 }
 
+# A later release judges the edits on its own routed tree, and names a file that sets them.
+if {[info exists ::env(INSERTION_EDITS)]} { source $::env(INSERTION_EDITS) }
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 foreach {name now new} $edits {

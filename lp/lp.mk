@@ -140,15 +140,18 @@ $(LP_BUILD)/eco_shift/$(DESIGN).odb: $(LP_BUILD)/stamps/eco_shift.md5
 # The last stage resizes four cells of the routed tree, so that the port registers' insertion and
 # offsets stay at 1.2's, and writes the database that the fill stage of 1.0 reads.
 # A later release may add stages after this one, and names the stage that it writes in LP_INSERTION_TO.
+# It names the file of its own edits in LP_INSERTION_EDITS.
 LP_INSERTION_TO ?= eco
+LP_INSERTION_EDITS ?=
 
 $(LP_BUILD)/stamps/$(LP_INSERTION_TO).md5: $(LP_BUILD)/eco_shift/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) \
-  lp/insertion.tcl $(LP_FUNC_SDC) FORCE
+  lp/insertion.tcl $(LP_INSERTION_EDITS) $(LP_FUNC_SDC) FORCE
 	$(stamp)
 
 $(LP_BUILD)/$(LP_INSERTION_TO)/$(DESIGN).odb: $(LP_BUILD)/stamps/$(LP_INSERTION_TO).md5
 	@mkdir -p $(@D)
-	INSERTION_FROM=eco_shift INSERTION_TO=$(LP_INSERTION_TO) $(call lp_pnr,lp/insertion.tcl,$(@D)/insertion.log)
+	INSERTION_FROM=eco_shift INSERTION_TO=$(LP_INSERTION_TO) $(if $(LP_INSERTION_EDITS),INSERTION_EDITS=$(LP_INSERTION_EDITS)) \
+	  $(call lp_pnr,lp/insertion.tcl,$(@D)/insertion.log)
 	cat $(@D)/figures.txt
 
 # FILL, GDS AND VIEWS
