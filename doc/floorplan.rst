@@ -569,6 +569,49 @@ after the insertion stage, whose smaller ``clkbuf_leaf_8_core_clk`` also
 delays the A1 bank's capture flops by about 25 ps at the slow corner; on
 the layout before that stage (R44) the worst offset was 0.236 ns.
 
+Release 1.4 keeps 1.3's gates and tree and schedules no skew: its first
+layout met 11.63 ns without it (R52), and any skew would have cost hold at
+the fast corner, where the shift round leaves +0.038 ns on one scan hop.
+``make clock-offsets`` on the 1.4 layout (R54), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - ``ss_100C_1v60``
+     - ``tt_025C_1v80``
+     - ``ff_n40C_1v95``
+   * - ``u_res_a0_b0``, ``u_res_a0_b1``
+     - +0.050 to +0.064
+     - +0.045 to +0.053
+     - +0.041 to +0.047
+   * - ``u_res_a1_b0``, ``u_res_a1_b1``
+     - +0.163 to +0.188
+     - +0.117 to +0.131
+     - +0.087 to +0.095
+   * - ``u_res_a2_b0``, ``u_res_a2_b1``
+     - +0.031 to +0.139
+     - +0.035 to +0.105
+     - +0.044 to +0.087
+   * - ``u_res_a3_b0``, ``u_res_a3_b1``
+     - +0.116 to +0.152
+     - +0.078 to +0.094
+     - +0.061 to +0.068
+   * - ``u_chan_b0``
+     - +0.113 to +0.131
+     - +0.080 to +0.098
+     - +0.066 to +0.078
+   * - ``u_chan_b1``
+     - -0.046 to -0.027
+     - -0.014 to +0.004
+     - +0.016 to +0.028
+
+The worst offset, 0.188 ns on the A1 bank at the slow corner, is 0.022 ns
+earlier than 1.3's and still 0.038 ns over the 0.15 ns that the half-cycle
+read budget below sets aside. 1.4 keeps ``clkbuf_leaf_8_core_clk`` at its 1.2
+size, which in 1.3 delayed those capture flops by about 25 ps. The sign-off
+times these paths and they meet setup at 11.63 ns (half-cycle read budget).
+
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``sic_clock_gate``,
 placed beside the registers they drive: one per signature buffer and
 antenna, one per multiplier and one per unit that idles between fields, plus
@@ -622,6 +665,16 @@ variation were added by hand.
 The Liberty arc is 0.339 to 0.484 ns typical across its load range, so the
 path has about 3.6 ns to spare. The slack rests on a typical-only macro view
 and is an estimate until the routed sign-off timing replaces it.
+
+At 86 MHz (release 1.4) the half period is 5.815 ns and the setup
+uncertainty 0.349 ns, which leaves about 3.0 ns in the same estimate. The
+routed 1.4 layout meets the worst read path with +0.293 ns at the sign-off
+(R52, ``u_res_a3_b1`` bit 28), far below the estimate. There the data passes
+the bank-select mux and then three slew buffers (1.74 ns, the last driving
+388 fF) before its capture flop, and the falling-edge uncertainty of 0.609 ns and the
+on-chip variation on 5 ns of tree take the rest. The estimate above assumes
+the capture flop beside the mux, which the layout does not give for every
+bit.
 
 The limit that binds in the layout is the pin's load, not the time.
 ``dout0`` allows at most 27.6 fF, which is about 150 um of route with the

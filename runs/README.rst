@@ -507,3 +507,26 @@ count). Area is placed standard-cell area without fill and taps.
      - 53,359
      - 543,276
      - ``r51_path_census.rst``
+   * - R52
+     - first build of 1.4 at 11.63 ns (synthesis, placement, tree and
+       repairs at the new period); shift ECO round mended (R52); trial
+       ``signoff run`` of ``prattle_sic-fast``: 32 passed, record without a row
+     - +0.236
+     - 0
+     - +0.038
+     - 189
+     - 0
+     - 60,391
+     - 561,330
+     - ``r52_fast_first_build.rst``
+   * - R53
+     - 1.4 port-register insertion edits judged on the 1.4 tree; two of 1.3's
+       four kept, all nine clock-table rows within 1.2's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r52_fast_first_build.rst``
