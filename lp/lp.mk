@@ -49,6 +49,8 @@ lp-synth: lp-sources
 
 # A later release may give its own run list in LP_BENCH_RUNS.
 LP_BENCH_RUNS ?= $(LP_SRC)/tb/runs.txt
+# A later release that carries spare flops names their prefix here, so that the chain trace leaves them.
+LP_SCAN_UNCHAINED ?=
 
 lp-bench: lp-sources $(LP_BENCH_RUNS)
 	$(MAKE) bench BENCH_DIR=$(LP_BUILD)/bench BENCH_RTL="$(LP_SOURCES)" BENCH_TB="$(LP_BENCH_TB)" BENCH_RUNS=$(LP_BENCH_RUNS)
@@ -184,7 +186,7 @@ lp-checks: lp-views
 	status=0; \
 	$(MAKE) -k lp-bench lp-proof lp-proof-fault lp-proof-models lp-proof-models-fault lp-equiv-top lp-equiv-top-fault lp-equiv \
 	  lp-own-checks || status=1; \
-	$(LP_SUBMAKE) $(LP_DONE_OLD) -k clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault \
+	$(LP_SUBMAKE) $(LP_DONE_OLD) $(if $(LP_SCAN_UNCHAINED),SCAN_UNCHAINED=$(LP_SCAN_UNCHAINED)) -k clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault \
 	  xcheck xcheck-fault views-check views-check-fault macro-slots macro-slots-fault || status=1; \
 	exit $$status
 
