@@ -95,6 +95,12 @@ record, which needs a row from a ``--record`` run::
       setup_slack_ns=0.23561 hold_slack_ns=0.038495 timed_endpoints=35870 exceptions=13 excepted_endpoints=2405
     SIGNOFF FAIL prattle_sic-fast (not signed off): 32 passed; failed: record; not applicable: levels
 
+The repair margins stay those of 1.3, which R41 derived from the flow's
+estimates against extraction and which do not follow the period. At this
+sign-off setup came out 0.040 ns above the flow's final figure (+0.236
+against +0.196 ns), within R41's 0.06 ns, and shift hold 0.034 ns below it
+(+0.038 against +0.072 ns) on the hop that the shift round no longer pads.
+
 The workload ran at the new period, as the log of the power check shows::
 
     run workload, seed 1, core_clk 11.630 ns, apb_clk 40 ns from 10.284 ns
