@@ -360,6 +360,36 @@ The endpoint names behind these counts were rebuilt from the sign-off's
 endpoint tables, since it writes only the count of each exception. The
 hold side and the other corners were not counted.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.3 RTL, with no patch of its own, closed at 11.63 ns.
+Its testbench is the 1.3 testbench, and every run gives ``+period_ns=11.63``,
+so the bench and the workload that the sign-off's power check simulates
+run ``core_clk`` at 86 MHz. ``make fast-bench`` builds the run list from the
+1.3 list and fails if it differs from the runs of ``fast/design.json``.
+
+- The wrapper proofs of 1.3 cover the unchanged RTL, and ``make
+  lp-equiv-top`` proves the 1.4 synthesis against 1.2's top level in
+  ``func``, in CI as for 1.3.
+- The sign-off's ``equiv`` check proves the final netlist against the
+  synthesis of the patched RTL.
+- ``make fast-checks`` runs the 1.3 checks on the 1.4 layout (macro
+  positions, the port-register clock table against 1.2's, scan shift,
+  four-state reset, clocks, views, macro slots, clock offsets) and those of
+  1.4: the derivation of ``constraints/fast/func.sdc`` from the 1.0
+  constraints, the four earlier final DEFs against R49's sums, and the spare
+  set against 1.1's. Each has a fault target that must fail.
+
+The sign-off counts 2,405 excepted endpoints for 1.4 under the same 13
+exceptions, as for 1.3, and every exception covers exactly as many endpoints
+as in 1.3 (the audit of ``make fast-census`` on the 1.4 layout, R54). Both
+releases keep every register at its 1.2 place, and their chains have the
+same lengths (1,033 to 1,038 flops). The crossing bounds are 11.63 ns in
+1.4 and cover the same paths.
+
+1.4 has no open item in ``tb/pending``.
+
 Not checked
 -----------
 
