@@ -31,6 +31,22 @@ prattle_sic-eco,setup_slack_ns,0.718233
 prattle_sic-eco,synth_cells,40044
 prattle_sic-eco,timed_endpoints,35853
 prattle_sic-eco,wire_length_um,3.15443e+06
+prattle_sic-fast,bench_decision_latency_cycles,6
+prattle_sic-fast,bench_field_cycles,17844
+prattle_sic-fast,bench_rmw_latency_cycles,3
+prattle_sic-fast,cell_area_um2,561351
+prattle_sic-fast,core_area_um2,2.89277e+06
+prattle_sic-fast,die_area_um2,2.96507e+06
+prattle_sic-fast,excepted_endpoints,2405
+prattle_sic-fast,exceptions,13
+prattle_sic-fast,hold_slack_ns,0.042503
+prattle_sic-fast,max_delays_ns,36.63
+prattle_sic-fast,period_ns,11.63
+prattle_sic-fast,power_mw,115.46
+prattle_sic-fast,setup_slack_ns,0.236172
+prattle_sic-fast,synth_cells,42869
+prattle_sic-fast,timed_endpoints,35870
+prattle_sic-fast,wire_length_um,3.25301e+06
 prattle_sic-lp,bench_decision_latency_cycles,6
 prattle_sic-lp,bench_field_cycles,17844
 prattle_sic-lp,bench_rmw_latency_cycles,3
