@@ -443,7 +443,8 @@ the 1.2 function, and rows S1 to S8 from the review of release 1.4, the
      - CI runs ``signoff run --early`` on the 1.4 floorplan with its taps and
        grid (the placement needs the 1.2 layout, which CI does not build),
        beside the 1.4 lock, design and bench checks.
-     - ``make ci-fast``, in CI
+     - ``make ci-fast``, in CI (17 min 51 s in all, early check SIGNOFF
+       PARTIAL with 4 passed, R54 record)
    * - S6
      - The crossing bounds and the falling-edge uncertainty of the
        functional SDC are tied to 12.82 ns.

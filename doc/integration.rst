@@ -471,6 +471,72 @@ specification's 6 mW a macro (sign-off power check of R49):
      - 108.66 mW
      - 326.0 mW
 
+Release 1.4
+-----------
+
+Release 1.4 is the 86 MHz grade of the 1.2 function: the 1.3 design, placed,
+routed and closed with ``core_clk`` at 11.63 ns. Its ports, registers,
+latencies and ``ID`` (0x5349_4312) behave exactly as 1.2's in ``func``, cycle
+for cycle, so firmware and the chip's testbench treat it as 1.2. Its outline,
+pins, pin order, power straps, macro positions and feed points are 1.2's,
+and it takes 1.2's slot with no change to pins or power joins. The port
+budgets stay in ns (west 5.1, north 5.8, east 6.4 and APB 20 ns), because the
+neighbours are the same blocks at the same clock, so at 11.63 ns the block
+keeps 6.53 ns on the west edge, 5.83 ns on the north and 5.23 ns on the east.
+``apb_clk`` stays at 40 ns and ``shift`` at 50 ns.
+
+- The clock tree is 1.2's, cell for cell, as in 1.3, with two cells resized
+  after routing (R53). The clock table above holds for 1.4 (``make
+  lp-clock-table-check`` on the 1.4 final layout, R54):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock, mode
+       - mean against 1.2, ps
+       - largest offset, ps (1.2)
+     * - ``core_clk``, ``func``
+       - +15.6, +5.8, +3.7
+       - 332.7 (366.3), 193.5 (214.5), 122.4 (135.4)
+     * - ``apb_clk``, ``func``
+       - -9.9, -9.4, -1.7
+       - 44.9 (102.0), 29.3 (62.4), 25.9 (44.9)
+     * - ``core_clk``, ``shift``
+       - +3.2, -3.1, -0.2
+       - 351.3 (372.4), 192.8 (205.0), 119.2 (128.3)
+
+- The scan chains are stitched again on the 1.4 placement, eight and
+  balanced, so the chip generates its scan patterns again for 1.4.
+- 1.4 carries the 260 spare cells of 1.1 in the same kinds and 20 groups, at
+  places of its own (``build/fast14/spares/spares.csv``), with every input
+  tied and every output open. A later metal-only change can start from 1.4.
+- The hand-off views of 1.4 are in ``build/fast14/views`` (``make
+  fast-views``). Their Liberty models and SDC are at 11.63 ns.
+
+Power for the chip's budget, at the workload run at 11.63 ns and
+``tt_025C_1v80`` with the specification's 6 mW a macro (sign-off power check
+of R54):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - clock
+     - one instance
+     - three instances
+   * - 1.2
+     - 78 MHz
+     - 121.19 mW
+     - 363.6 mW
+   * - 1.3
+     - 78 MHz
+     - 108.66 mW
+     - 326.0 mW
+   * - 1.4
+     - 86 MHz
+     - 115.46 mW
+     - 346.4 mW
+
 Spare cells
 -----------
 
