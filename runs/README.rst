@@ -530,3 +530,25 @@ count). Area is placed standard-cell area without fill and taps.
      -
      -
      - ``r52_fast_first_build.rst``
+   * - R54
+     - ``make signoff`` from a clean clone of ``db3500b``: 1.0 to 1.3 equal
+       to R49, 1.4 built beside them (final DEF ``d4790c38``), every own
+       check passed, SIGNOFF PASS for all five levels (1.4: 31 passed)
+     - +0.236
+     - 0
+     - +0.043
+     -
+     - 0
+     - 60,391
+     - 561,351
+     - ``r54_clean_signoff_five.rst``
+   * - R55
+     - release run ``--release`` of 1.4 on the R54 layout, SIGNOFF PASS, 32 passed
+     - +0.236
+     - 0
+     - +0.043
+     -
+     - 0
+     - 60,391
+     - 561,351
+     - ``r54_clean_signoff_five.rst``

@@ -221,6 +221,19 @@ These figures come from ``make fast-census CENSUS_LAYOUT=build/fast14``, a
 ``signoff run --only timing`` on the local build of the same final DEF
 (``d4790c38``), which gave setup +0.236 ns and hold +0.043 ns.
 
+Release run, R55
+----------------
+
+R55 is ``signoff run signoff/prattle_sic-fast.toml --release --out
+build/signoff-release-fast`` in the R54 clone on the same layout, updated to
+commit ``453422e`` so that the record check compares with the committed R54
+figures, from 14:55 to 15:15::
+
+    PASS  lvs          10 of 10 items passed, 736 s
+    PASS  drc          3 of 3 items passed, 1066 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS prattle_sic-fast: 32 passed; not applicable: lock, levels
+
 CI
 --
 
