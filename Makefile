@@ -149,3 +149,5 @@ include lp/power.mk
 include lp/proof/proof.mk
 include tools/lp_equiv.mk
 include tools/lp_models.mk
+include square/square.mk
+include square/checks.mk

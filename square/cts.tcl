@@ -1,0 +1,108 @@
+source flow/setup.tcl
+source lp/settings.tcl
+source square/settings.tcl
+load_stage place $::env(FUNC_SDC)
+set reports $build/cts
+file mkdir $reports
+
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# CLOCK TREES
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -max_skew 0.15 -max_sink_slew 0.15 -apply_ndr root_only
+
+# MACRO CLOCK GATES
+# The builder balances each macro gate's clock pin with the flops, so clk0 would trail the flops that
+# capture its read data by the gate's delay. Each gate moves to the net above the leaf that clocks
+# most of those flops, where its delay stands in for the leaf buffer's. The gate gets the strongest
+# size, because its clk0 load took the smallest past the clock slew limit in shift.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set hung {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set gate [[[[$macro findITerm clk0] getNet] getFirstOutput] getInst]
+    if {![string match *sdlclkp* [[$gate getMaster] getName]]} { error "clk0 of [$macro getName] does not come from a clock gate" }
+    $gate swapMaster $gate_master
+
+    set leaves [dict create]
+    foreach pin [get_fanout -from [get_pins [$macro getName]/dout0*] -endpoints_only] {
+        set flop [sta::sta_to_db_inst [$pin instance]]
+        set clock_pin [$flop findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        dict incr leaves [[$clock_pin getNet] getName]
+    }
+    if {![dict size $leaves]} { error "[$macro getName] has no capture flops" }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set leaf_buffer [[[$block findNet $leaf] getFirstOutput] getInst]
+    if {![string match *clkbuf* [[$leaf_buffer getMaster] getName]]} { error "leaf $leaf of [$macro getName] is not driven by a tree buffer" }
+    set above [[$leaf_buffer findITerm A] getNet]
+    set clock_input [$gate findITerm CLK]
+    $clock_input disconnect
+    $clock_input connect $above
+    lappend hung [list [$macro getName] [$gate getName] $leaf [dict get $leaves $leaf] [$above getName]]
+    puts "macro gate [$gate getName] of [$macro getName] moved above leaf $leaf ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] capture flops) to [$above getName]"
+}
+if {[llength $hung] != 10} { error "[llength $hung] macro gates moved, not 10" }
+
+# LONE CLOCK NETS
+# Every register is clocked through a tree cell. A macro gate drives its macro over a few microns and
+# needs none.
+set lone_nets {}
+foreach pin [all_registers -clock_pins] {
+    if {![sta::is_clock $pin]} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [lsearch -exact $lone_nets $net] >= 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match *clkbuf* $master] && ![string match *clkinv* $master]} { lappend lone_nets $net }
+}
+foreach net $lone_nets {
+    puts "lone clock net [$net getName] from [[[$net getFirstOutput] getInst] getName]"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [$net getName] -buffer_name clock_leaf
+}
+puts "lone clock nets buffered: [llength $lone_nets]"
+
+# BUDGETS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup > $reports/skew_before_repair.rpt
+report_clock_skew -hold >> $reports/skew_before_repair.rpt
+
+# TIMING REPAIR
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin $::lp_tree_setup_margin
+repair_timing -hold -hold_margin $::lp_tree_hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set hangs [open $reports/macro_gates.txt w]
+foreach entry $hung { puts $hangs $entry }
+close $hangs
+report_clock_skew -setup > $reports/skew.rpt
+report_clock_skew -hold >> $reports/skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $reports/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $reports/hold_fast.rpt
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+    -through [get_pins -of_objects [get_cells u_res_a*_b*.u_macro] -filter "direction == output"] > $reports/read_path_slow.rpt
+set figures [dict create \
+    setup_wns_ns [format %.3f [worst_slack -max -corner slow]] \
+    setup_tns_ns [format %.3f [total_negative_slack -max -corner slow]] \
+    hold_wns_ns [format %.3f [worst_slack -min -corner fast]] \
+    hold_tns_ns [format %.3f [total_negative_slack -min -corner fast]] \
+    lone_clock_nets [llength $lone_nets] \
+    macro_gates_moved [llength $hung]]
+set channel [open $reports/figures.txt w]
+dict for {name value} $figures { puts $channel "$name $value" }
+close $channel
+puts "clock tree figures: $figures"
+
+save_stage cts

@@ -1,0 +1,163 @@
+# RELEASE 1.5, THE 1.3 DESIGN IN A SQUARE OUTLINE
+# The 1.3 RTL (the 1.2 function with the macro clock gates) in a square die of 1.2's area at 12.82 ns:
+# a new floorplan, grid, clock tree, placement and route. The patched copy and its synthesis are those
+# of 1.3, made again by the rules of lp/lp.mk in a sub-make with the 1.5 build folder. Every layout
+# stage runs a script of square/ or a 1.0 or 1.3 script that takes its settings from the environment;
+# no stage of 1.0 to 1.4 reads a file of square/.
+SQ_BUILD := build/sq15
+SQ_MAKE = $(MAKE) LP_BUILD=$(SQ_BUILD)
+# A trial names a settings file of its own in SQUARE_TRIAL and a build folder in SQ_BUILD.
+SQUARE_TRIAL ?=
+SQ_ENV = $(FLOW_ENV) BUILD=$(SQ_BUILD) SQUARE_TRIAL=$(SQUARE_TRIAL)
+sq_pnr = $(SQ_ENV) $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+SQ_COMMON = flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) square/settings.tcl $(SQUARE_TRIAL)
+
+.PHONY: square-sources square-synth square-floorplan square-grid square-place square-picture
+
+square-sources:
+	$(SQ_MAKE) lp-sources
+square-synth:
+	$(SQ_MAKE) lp-synth
+
+ifeq ($(filter $(SQ_BUILD),$(BUILD) $(LP_BUILD)),)
+
+$(SQ_BUILD)/synth/$(DESIGN).v: square-synth
+
+# FLOORPLAN AND GRID
+$(SQ_BUILD)/stamps/floorplan.md5: $(SQ_BUILD)/synth/$(DESIGN).v $(SQ_COMMON) square/floorplan.tcl square/pin_order.txt flow/scan.tcl \
+  constraints/func.sdc FORCE
+	$(stamp)
+
+$(SQ_BUILD)/floorplan/$(DESIGN).odb: $(SQ_BUILD)/stamps/floorplan.md5
+	@mkdir -p $(@D)
+	$(call sq_pnr,square/floorplan.tcl,$(@D)/floorplan.log)
+	grep -h "^slot \|^channel \|^pins \|soft blockages" $(@D)/floorplan.log
+
+$(SQ_BUILD)/stamps/grid.md5: $(SQ_BUILD)/floorplan/$(DESIGN).odb $(SQ_COMMON) square/pdn.tcl FORCE
+	$(stamp)
+
+$(SQ_BUILD)/grid/$(DESIGN).odb: $(SQ_BUILD)/stamps/grid.md5
+	@mkdir -p $(@D)
+	$(call sq_pnr,square/pdn.tcl,$(@D)/grid.log)
+	grep -h "macros turned" $(@D)/grid.log
+
+# PLACEMENT
+$(SQ_BUILD)/stamps/place.md5: $(SQ_BUILD)/grid/$(DESIGN).odb $(SQ_COMMON) square/place.tcl flow/scan.tcl flow/congestion_map.py \
+  constraints/func.sdc constraints/shift.sdc FORCE
+	$(stamp)
+
+$(SQ_BUILD)/place/$(DESIGN).odb: $(SQ_BUILD)/stamps/place.md5
+	@mkdir -p $(@D)
+	$(call sq_pnr,square/place.tcl,$(@D)/place.log)
+	python3 flow/congestion_map.py $(@D)/congestion.rpt --def $(@D)/$(DESIGN).def --macro-lef $(MACRO_LEF) --out $(@D)
+	cat $(@D)/figures.txt
+
+$(SQ_BUILD)/place/layout.png: $(SQ_BUILD)/place/$(DESIGN).odb flow/picture.tcl
+	$(SQ_ENV) $(VIEWER) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# CLOCK TREE
+# A new tree with the macro gates hung above their capture flops' leaves, then hold in shift as in 1.3.
+$(SQ_BUILD)/stamps/cts.md5: $(SQ_BUILD)/place/$(DESIGN).odb $(SQ_COMMON) lp/settings.tcl square/cts.tcl lp/hold_shift.tcl \
+  constraints/func.sdc constraints/shift.sdc FORCE
+	$(stamp)
+
+$(SQ_BUILD)/cts/$(DESIGN).odb: $(SQ_BUILD)/stamps/cts.md5
+	@mkdir -p $(@D)
+	$(call sq_pnr,square/cts.tcl,$(@D)/cts.log)
+	$(call sq_pnr,lp/hold_shift.tcl,$(@D)/hold_shift.log)
+	cat $(@D)/figures.txt $(@D)/figures_shift.txt
+
+# ROUTING
+$(SQ_BUILD)/stamps/route.md5: $(SQ_BUILD)/cts/$(DESIGN).odb $(SQ_COMMON) lp/settings.tcl lp/route.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(SQ_BUILD)/route/$(DESIGN).odb: $(SQ_BUILD)/stamps/route.md5
+	@mkdir -p $(@D)
+	$(call sq_pnr,lp/route.tcl,$(@D)/route.log)
+	grep -h "GRT-9038" $(@D)/route.log | tail -1
+	cat $(@D)/figures.txt
+
+# ECO ROUNDS
+# Two functional rounds and a shift round on extracted wires, as in 1.4: the router's leftovers are
+# ripped up, and the shift round pads hold only where an endpoint misses its margin. The tree is new,
+# so the rounds may add clock leaf buffers as in 1.0.
+SQ_ECO_COMMON = flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl
+
+$(SQ_BUILD)/stamps/eco_func.md5: $(SQ_BUILD)/route/$(DESIGN).odb $(SQ_ECO_COMMON) constraints/func.sdc FORCE
+	$(stamp)
+
+$(SQ_BUILD)/eco_func/$(DESIGN).odb: $(SQ_BUILD)/stamps/eco_func.md5
+	@mkdir -p $(@D)
+	ECO_FROM=route ECO_TO=eco_func ECO_SDC=constraints/func.sdc ECO_RIP_UP=1 $(call sq_pnr,flow/eco.tcl,$(@D)/eco.log)
+	cat $(@D)/figures.txt
+
+$(SQ_BUILD)/stamps/eco_limits.md5: $(SQ_BUILD)/eco_func/$(DESIGN).odb $(SQ_ECO_COMMON) constraints/func.sdc FORCE
+	$(stamp)
+
+$(SQ_BUILD)/eco_limits/$(DESIGN).odb: $(SQ_BUILD)/stamps/eco_limits.md5
+	@mkdir -p $(@D)
+	ECO_FROM=eco_func ECO_TO=eco_limits ECO_SDC=constraints/func.sdc ECO_RIP_UP=1 $(call sq_pnr,flow/eco.tcl,$(@D)/eco.log)
+	cat $(@D)/figures.txt
+
+$(SQ_BUILD)/stamps/eco_shift.md5: $(SQ_BUILD)/eco_limits/$(DESIGN).odb $(SQ_ECO_COMMON) constraints/shift.sdc FORCE
+	$(stamp)
+
+$(SQ_BUILD)/eco_shift/$(DESIGN).odb: $(SQ_BUILD)/stamps/eco_shift.md5
+	@mkdir -p $(@D)
+	ECO_FROM=eco_limits ECO_TO=eco_shift ECO_SDC=constraints/shift.sdc ECO_CLOCK_SPLIT=0 ECO_RIP_UP=1 ECO_HOLD_ONLY_MISSES=1 \
+	  $(call sq_pnr,flow/eco.tcl,$(@D)/eco.log)
+	cat $(@D)/figures.txt
+
+# SPARE CELLS
+# The spares of 1.1 in its kinds, counts and 20 groups, after the last repair, with their ties routed.
+SQ_SPARE_GROUPS := 20
+
+$(SQ_BUILD)/stamps/spares.md5: $(SQ_BUILD)/eco_shift/$(DESIGN).odb flow/setup.tcl eco/spares.tcl fast/start_cells.tcl FORCE
+	$(stamp)
+
+$(SQ_BUILD)/spares/$(DESIGN).odb: $(SQ_BUILD)/stamps/spares.md5
+	@mkdir -p $(@D)
+	SPARES_FROM=$(SQ_BUILD)/eco_shift/$(DESIGN).odb SPARES_TO=$@ SPARES_TABLE=$(@D)/spares.csv SPARES_GROUPS=$(SQ_SPARE_GROUPS) \
+	  $(call sq_pnr,eco/spares.tcl,$(@D)/spares.log)
+	START_CELLS_FROM=$(SQ_BUILD)/eco_shift/$(DESIGN).odb START_CELLS=$(@D)/start_cells.txt \
+	  $(call sq_pnr,fast/start_cells.tcl,$(@D)/start_cells.log)
+	grep -h "spare groups:" $(@D)/spares.log | tail -1
+
+$(SQ_BUILD)/stamps/eco.md5: $(SQ_BUILD)/spares/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/route.tcl \
+  constraints/func.sdc FORCE
+	$(stamp)
+
+$(SQ_BUILD)/eco/$(DESIGN).odb: $(SQ_BUILD)/stamps/eco.md5
+	@mkdir -p $(@D)
+	ECO_FROM=$(SQ_BUILD)/spares/$(DESIGN).odb ECO_START_CELLS=$(SQ_BUILD)/spares/start_cells.txt ECO_STAGE=$(@D) \
+	  $(call sq_pnr,eco/route.tcl,$(@D)/route.log)
+	cat $(@D)/figures.txt
+
+# FILL, GDS AND VIEWS
+# The 1.0 rules in a sub-make with the 1.5 build folder, with the ECO database marked as old.
+SQ_SUBMAKE = $(MAKE) BUILD=$(SQ_BUILD) SOURCES="$(patsubst rtl/%,$(SQ_BUILD)/src/rtl/%,$(SOURCES))" CHECKS_DIR=$(SQ_BUILD)/checks \
+  SYNTH_CLOCK_GATING=0
+SQ_FINAL_OLD = -o $(SQ_BUILD)/eco/$(DESIGN).odb -o $(SQ_BUILD)/place/$(DESIGN).odb -o $(SQ_BUILD)/grid/$(DESIGN).odb
+SQ_DONE_OLD = $(SQ_FINAL_OLD) $(foreach file,def odb,-o $(SQ_BUILD)/final/$(DESIGN).$(file))
+
+$(SQ_BUILD)/final/$(DESIGN).def: $(SQ_BUILD)/eco/$(DESIGN).odb
+	$(SQ_SUBMAKE) $(SQ_FINAL_OLD) $@
+
+endif
+
+.PHONY: square-cts square-route square-eco square-final square-gds square-views
+square-cts: $(SQ_BUILD)/cts/$(DESIGN).odb
+square-route: $(SQ_BUILD)/route/$(DESIGN).odb
+square-eco: $(SQ_BUILD)/eco/$(DESIGN).odb
+square-final: $(SQ_BUILD)/final/$(DESIGN).def
+
+square-gds: square-final
+	$(SQ_SUBMAKE) $(SQ_DONE_OLD) $(SQ_BUILD)/final/$(DESIGN).gds $(SQ_BUILD)/final/feed_points.toml final-picture
+
+square-views: square-gds
+	$(SQ_SUBMAKE) $(SQ_DONE_OLD) views
+
+square-floorplan: $(SQ_BUILD)/floorplan/$(DESIGN).odb
+square-grid: $(SQ_BUILD)/grid/$(DESIGN).odb
+square-place: $(SQ_BUILD)/place/$(DESIGN).odb
+square-picture: $(SQ_BUILD)/place/layout.png
