@@ -49,6 +49,7 @@ LP_TABLE_ROWS := $(foreach mode,func shift,$(foreach clock,$(LP_TABLE_CLOCKS_$(m
 LP_TABLE_COLUMNS := clock,mode,corner,port_registers,mean_ps,largest_offset_ps,largest_offset_register
 LP_MEAN_LIMIT_PS := 20
 LP_TABLE_DIR = $(LP_CHECK_DIR)/clock_table
+LP_TABLE_ORIGIN ?= the release 1.3 final DEF
 LP_REFERENCE_TABLE_DIR = $(LP_CHECK_DIR)/clock_table_1_2
 
 lp_mode = $(firstword $(subst _, ,$*))
@@ -69,7 +70,7 @@ $(LP_REFERENCE_TABLE_DIR)/rows_%.csv: $(LP_REFERENCE_DEF) lp/clock_table.tcl con
 
 # The table starts with a comment line that names its origin, and the comparison skips it.
 $(LP_TABLE_DIR)/clock_table.csv: $(foreach session,$(LP_TABLE_SESSIONS),$(LP_TABLE_DIR)/rows_$(session).csv)
-	{ echo "# Made by make lp-clock-table from the release 1.3 final DEF"; echo "$(LP_TABLE_COLUMNS)"; cat $^; } > $@
+	{ echo "# Made by make lp-clock-table from $(LP_TABLE_ORIGIN)"; echo "$(LP_TABLE_COLUMNS)"; cat $^; } > $@
 
 $(LP_REFERENCE_TABLE_DIR)/clock_table_1_2.csv: $(foreach session,$(LP_TABLE_SESSIONS),$(LP_REFERENCE_TABLE_DIR)/rows_$(session).csv)
 	{ echo "# Made by make lp-clock-table-1-2 from the release 1.2 final DEF (build/eco12/final/$(DESIGN).def)"; \
