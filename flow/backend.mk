@@ -96,21 +96,23 @@ $(BUILD)/final/clock_%.rpt: $(BUILD)/final/$(DESIGN).def flow/clock_report.tcl $
 
 # SIGN-OFF
 # Rebuilds every stage that is out of date, from synthesis to the GDS and the views: release 1.0, the
-# 1.1 ECO on its database, the 1.2 metal change on that one, and releases 1.3 and 1.4 in builds of
-# their own on the 1.2 floorplan. It runs the project's own checks on the five layouts and the sign-off
-# command on the five configurations. 1.3 and 1.4 are built beside the checks and sign-off runs of the
-# earlier three, and their logs are build/lp13-build.log and build/fast14-build.log. The hand-off views
-# are in build/flow/views, build/eco11/views, build/eco12/views, build/lp13/views and build/fast14/views.
-# SIGNOFF_OPTIONS passes options to the sign-off command, such as --record after a change that moves
-# the recorded figures.
+# 1.1 ECO on its database, the 1.2 metal change on that one, releases 1.3 and 1.4 in builds of their
+# own on the 1.2 floorplan, and release 1.5 in the square outline. 1.5 depends on no earlier layout and
+# is built from the start, beside 1.0; 1.3 and 1.4 are built beside the checks and sign-off runs of 1.0
+# to 1.2, and the checks of 1.5 run beside those of 1.3 and 1.4. Sign-off runs go one at a time. The
+# logs of the side builds are build/lp13-build.log, build/fast14-build.log, build/sq15-build.log and
+# build/sq15-checks.log. The hand-off views are in build/flow/views, build/eco11/views,
+# build/eco12/views, build/lp13/views, build/fast14/views and build/sq15/views. SIGNOFF_OPTIONS passes
+# options to the sign-off command, such as --record after a change that moves the recorded figures.
 SIGNOFF_OPTIONS ?=
 
 signoff:
 	$(if $(filter build/flow,$(BUILD)),,$(error make signoff reads build/flow, not $(BUILD)))
-	$(MAKE) gds views final-picture feed-points
-	$(MAKE) eco-gds eco-views eco-tables
-	$(MAKE) metal-gds metal-views metal-tables
+	$(MAKE) kit
 	status=0; \
+	{ $(MAKE) square-gds square-views > build/sq15-build.log 2>&1; echo $$? > build/sq15-build.status; } & \
+	$(MAKE) gds views final-picture feed-points && $(MAKE) eco-gds eco-views eco-tables && $(MAKE) metal-gds metal-views metal-tables \
+	  || { wait; exit 1; }; \
 	{ $(MAKE) lp-gds lp-views > build/lp13-build.log 2>&1; echo $$? > build/lp13-build.status; } & \
 	{ $(MAKE) fast-gds fast-views > build/fast14-build.log 2>&1; echo $$? > build/fast14-build.status; } & \
 	$(MAKE) -k check equiv clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift scan-shift-fault xcheck xcheck-fault \
@@ -121,12 +123,17 @@ signoff:
 	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/$(DESIGN)-metal.toml $(SIGNOFF_OPTIONS) || status=1; \
 	wait; \
-	tail -5 build/lp13-build.log; \
-	[ "$$(cat build/lp13-build.status 2>/dev/null)" = 0 ] || { echo "make signoff: the 1.3 build failed, see build/lp13-build.log"; exit 1; }; \
+	for release in lp13 fast14 sq15; do \
+	  tail -5 build/$$release-build.log; \
+	  [ "$$(cat build/$$release-build.status 2>/dev/null)" = 0 ] || { echo "make signoff: the $$release build failed, see build/$$release-build.log"; exit 1; }; \
+	done; \
+	{ $(MAKE) -k square-all-checks > build/sq15-checks.log 2>&1; echo $$? > build/sq15-checks.status; } & \
 	$(MAKE) -k lp-checks || status=1; \
 	signoff run signoff/$(DESIGN)-lp.toml $(SIGNOFF_OPTIONS) || status=1; \
-	tail -5 build/fast14-build.log; \
-	[ "$$(cat build/fast14-build.status 2>/dev/null)" = 0 ] || { echo "make signoff: the 1.4 build failed, see build/fast14-build.log"; exit 1; }; \
 	$(MAKE) -k fast-checks || status=1; \
 	signoff run signoff/$(DESIGN)-fast.toml $(SIGNOFF_OPTIONS) || status=1; \
+	wait; \
+	tail -20 build/sq15-checks.log; \
+	[ "$$(cat build/sq15-checks.status 2>/dev/null)" = 0 ] || { echo "make signoff: a 1.5 check failed, see build/sq15-checks.log"; status=1; }; \
+	signoff run signoff/$(DESIGN)-square.toml $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status

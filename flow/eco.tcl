@@ -169,9 +169,11 @@ proc split_clock_leaves {bound} {
 # only if an endpoint misses the margin, since the repair otherwise pads endpoints that meet it. The slew and load margin covers the sign-off's
 # 5% net derate. The setup margin covers the difference between these parasitics and the sign-off
 # extraction, which left one builder path 0.13 ns short after a repair without margin.
+# ECO_LIMIT_MARGIN widens the slew and load margin, in percent.
+set ::limit_margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) : 10}]
 set eco_nets [eco_round {
     if {![info exists ::env(ECO_CLOCK_SPLIT)] || $::env(ECO_CLOCK_SPLIT)} { split_clock_leaves 0.20 }
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin $::limit_margin -cap_margin $::limit_margin
     if {![info exists ::env(ECO_HOLD_ONLY_MISSES)] || !$::env(ECO_HOLD_ONLY_MISSES) || [worst_slack -min -corner fast] < 0.05} {
         repair_timing -hold -hold_margin 0.05
     }
@@ -185,7 +187,7 @@ for {set round 0} {$round < 3} {incr round} {
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "slew and load misses after the reroute: $misses"
     if {$misses == 0 || $round == 2} break
-    incr eco_nets [eco_round { repair_design -slew_margin 10 -cap_margin 10 }]
+    incr eco_nets [eco_round { repair_design -slew_margin $::limit_margin -cap_margin $::limit_margin }]
 }
 
 set channel [open $reports/figures.txt w]

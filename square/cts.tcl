@@ -17,34 +17,69 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_
 # MACRO CLOCK GATES
 # The builder balances each macro gate's clock pin with the flops, so clk0 would trail the flops that
 # capture its read data by the gate's delay. Each gate moves to the net above the leaf that clocks
-# most of those flops, where its delay stands in for the leaf buffer's. The gate gets the strongest
-# size, because its clk0 load took the smallest past the clock slew limit in shift.
+# most of those flops, where its delay stands in for the leaf buffer's. Only a leaf behind the same
+# clock source as the gate will do: the channel banks' capture flops sit behind a clock gate of their
+# own, and a macro gate moved there would clock its macro only when that gate is open (R60). Such a
+# macro gate moves one level above its own leaf instead, which the builder balanced with the flops.
+# The gate gets the strongest size, because its clk0 load took the smallest past the clock slew limit
+# in shift.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+proc is_tree_buffer {inst} { string match sky130_fd_sc_hd__clk* [[$inst getMaster] getName] }
+
+# The port or cell behind the tree buffers above a clock net.
+proc clock_source {net} {
+    while 1 {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {![is_tree_buffer $inst]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc net_above {net} {
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    if {![is_tree_buffer $leaf_buffer]} { error "[$net getName] is not driven by a tree buffer" }
+    return [[$leaf_buffer findITerm A] getNet]
+}
+
 set hung {}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set gate [[[[$macro findITerm clk0] getNet] getFirstOutput] getInst]
     if {![string match *sdlclkp* [[$gate getMaster] getName]]} { error "clk0 of [$macro getName] does not come from a clock gate" }
     $gate swapMaster $gate_master
+    set clock_input [$gate findITerm CLK]
+    set own_leaf [$clock_input getNet]
+    set source [clock_source $own_leaf]
 
     set leaves [dict create]
+    set captures 0
     foreach pin [get_fanout -from [get_pins [$macro getName]/dout0*] -endpoints_only] {
         set flop [sta::sta_to_db_inst [$pin instance]]
-        set clock_pin [$flop findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-        dict incr leaves [[$clock_pin getNet] getName]
+        set flop_clock [$flop findITerm CLK]
+        if {$flop_clock eq "NULL" || [$flop_clock getNet] eq "NULL"} continue
+        incr captures
+        if {[clock_source [$flop_clock getNet]] ne $source} continue
+        dict incr leaves [[$flop_clock getNet] getName]
     }
-    if {![dict size $leaves]} { error "[$macro getName] has no capture flops" }
-    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-    set leaf_buffer [[[$block findNet $leaf] getFirstOutput] getInst]
-    if {![string match *clkbuf* [[$leaf_buffer getMaster] getName]]} { error "leaf $leaf of [$macro getName] is not driven by a tree buffer" }
-    set above [[$leaf_buffer findITerm A] getNet]
-    set clock_input [$gate findITerm CLK]
+    if {!$captures} { error "[$macro getName] has no capture flops" }
+    if {[dict size $leaves]} {
+        set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+        set rule "above the leaf of [dict get $leaves [$leaf getName]] of its $captures capture flops"
+    } else {
+        set leaf $own_leaf
+        set rule "above its own leaf, its $captures capture flops being behind another clock source"
+    }
+    set above [net_above $leaf]
+    if {[clock_source $above] ne $source} { error "[$above getName] is not behind $source" }
     $clock_input disconnect
     $clock_input connect $above
-    lappend hung [list [$macro getName] [$gate getName] $leaf [dict get $leaves $leaf] [$above getName]]
-    puts "macro gate [$gate getName] of [$macro getName] moved above leaf $leaf ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] capture flops) to [$above getName]"
+    lappend hung [list [$macro getName] [$gate getName] [$leaf getName] [$above getName] $rule]
+    puts "macro gate [$gate getName] of [$macro getName] moved $rule ([$leaf getName]) to [$above getName]"
 }
 if {[llength $hung] != 10} { error "[llength $hung] macro gates moved, not 10" }
 

@@ -56,7 +56,14 @@ set north_x [list \
     [expr {$core_left + $macro_short + $north_pair}] \
     [expr {$core_right - 2 * $macro_short - $north_pair}] \
     [expr {$core_right - $macro_short}]]
-set stack_y [list $core_bottom [expr {$core_bottom + $macro_short + $corner_pair}]]
+# The upper macro of each stack takes its met4 pins on its bottom edge from the channel. With that
+# edge 0.20 um below a met3 track, the router's via enclosures at seven pins broke the spacing to the
+# macro's met3 obstruction and stayed after every ECO round (R60). The upper row therefore sits 0.12 um
+# above a met3 track (tracks at 0.34 um plus whole pitches), as the lower macros' top edges sit 0.12 um
+# below one, and their pins routed clean.
+set met3_pitch 0.68
+set upper_y [expr {ceil(($core_bottom + $macro_short + $corner_pair - 0.46) / $met3_pitch) * $met3_pitch + 0.46}]
+set stack_y [list $core_bottom $upper_y]
 set centre_x [expr {($core_left + $core_right - $macro_long) / 2}]
 switch $::square_arrangement {
     centre {
@@ -159,6 +166,28 @@ if {$::square_arrangement eq "south" && $::square_strip_keep_out} {
         lappend keep_outs [list $right $bottom [lindex [edges $east] 0] $top]
     }
 }
+# The far end of each corner pair channel, beyond the last port 0 pin, is kept free of cells. Logic
+# placed there reaches the band over the upper macro on its estimated route and around it through
+# the strip on its real one, and the repair buffered it for the first: 22 pins stayed over the slew
+# limit after every ECO round (R60).
+if {$::square_arrangement eq "south"} {
+    foreach {wrapper channel} [list u_res_a1_b0 $pair_a1 u_res_a3_b0 $pair_a3] {
+        set macro [dict get $macros $wrapper]
+        set pin_x {}
+        foreach iterm [$macro getITerms] {
+            if {![regexp {^(clk0|csb0|web0|addr0|din0|dout0|wmask0)} [[$iterm getMTerm] getName]]} continue
+            set box [$iterm getBBox]
+            lappend pin_x [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+        }
+        lassign $channel left bottom right top
+        if {$left <= $core_left} {
+            lappend keep_outs [list $left $bottom [expr {[tcl::mathfunc::min {*}$pin_x] - $::square_blind_margin}] $top]
+        } else {
+            lappend keep_outs [list [expr {[tcl::mathfunc::max {*}$pin_x] + $::square_blind_margin}] $bottom $right $top]
+        }
+    }
+}
+
 # The lower strips can be kept for the logic of the south pins alone, up to this height above the core.
 if {$::square_arrangement eq "south" && $::square_pin_zone > 0} {
     foreach {west east} {u_res_a1_b0 u_chan_b1 u_chan_b1 u_res_a3_b0} {

@@ -20,6 +20,8 @@ set ::square_strip_keep_out 1
 set ::square_turn_keep_out 1
 # Height of the zone at the core's south edge that the lower strips keep for logic (0 for all of them).
 set ::square_pin_zone 0
+# The blockage at the far end of each corner pair channel stops this far short of the last port 0 pin.
+set ::square_blind_margin 10.0
 # Depth of the soft blockage at each pair channel's mouth.
 set ::square_mouth_depth 30.0
 # Pins stand at most this many tracks apart.

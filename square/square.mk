@@ -80,15 +80,17 @@ $(SQ_BUILD)/route/$(DESIGN).odb: $(SQ_BUILD)/stamps/route.md5
 # ECO ROUNDS
 # Two functional rounds and a shift round on extracted wires, as in 1.4: the router's leftovers are
 # ripped up, and the shift round pads hold only where an endpoint misses its margin. The tree is new,
-# so the rounds may add clock leaf buffers as in 1.0.
+# so the rounds may add clock leaf buffers as in 1.0. The slew and load margin is 20%, because with
+# 1.0's 10% three pins of long strip nets came out up to 8 ps over the slew limit at sign-off (R61).
 SQ_ECO_COMMON = flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) flow/eco.tcl
+SQ_ECO_LIMIT_MARGIN := 20
 
 $(SQ_BUILD)/stamps/eco_func.md5: $(SQ_BUILD)/route/$(DESIGN).odb $(SQ_ECO_COMMON) constraints/func.sdc FORCE
 	$(stamp)
 
 $(SQ_BUILD)/eco_func/$(DESIGN).odb: $(SQ_BUILD)/stamps/eco_func.md5
 	@mkdir -p $(@D)
-	ECO_FROM=route ECO_TO=eco_func ECO_SDC=constraints/func.sdc ECO_RIP_UP=1 $(call sq_pnr,flow/eco.tcl,$(@D)/eco.log)
+	ECO_FROM=route ECO_TO=eco_func ECO_SDC=constraints/func.sdc ECO_RIP_UP=1 ECO_LIMIT_MARGIN=$(SQ_ECO_LIMIT_MARGIN) $(call sq_pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/figures.txt
 
 $(SQ_BUILD)/stamps/eco_limits.md5: $(SQ_BUILD)/eco_func/$(DESIGN).odb $(SQ_ECO_COMMON) constraints/func.sdc FORCE
@@ -96,7 +98,7 @@ $(SQ_BUILD)/stamps/eco_limits.md5: $(SQ_BUILD)/eco_func/$(DESIGN).odb $(SQ_ECO_C
 
 $(SQ_BUILD)/eco_limits/$(DESIGN).odb: $(SQ_BUILD)/stamps/eco_limits.md5
 	@mkdir -p $(@D)
-	ECO_FROM=eco_func ECO_TO=eco_limits ECO_SDC=constraints/func.sdc ECO_RIP_UP=1 $(call sq_pnr,flow/eco.tcl,$(@D)/eco.log)
+	ECO_FROM=eco_func ECO_TO=eco_limits ECO_SDC=constraints/func.sdc ECO_RIP_UP=1 ECO_LIMIT_MARGIN=$(SQ_ECO_LIMIT_MARGIN) $(call sq_pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/figures.txt
 
 $(SQ_BUILD)/stamps/eco_shift.md5: $(SQ_BUILD)/eco_limits/$(DESIGN).odb $(SQ_ECO_COMMON) constraints/shift.sdc FORCE
@@ -104,7 +106,7 @@ $(SQ_BUILD)/stamps/eco_shift.md5: $(SQ_BUILD)/eco_limits/$(DESIGN).odb $(SQ_ECO_
 
 $(SQ_BUILD)/eco_shift/$(DESIGN).odb: $(SQ_BUILD)/stamps/eco_shift.md5
 	@mkdir -p $(@D)
-	ECO_FROM=eco_limits ECO_TO=eco_shift ECO_SDC=constraints/shift.sdc ECO_CLOCK_SPLIT=0 ECO_RIP_UP=1 ECO_HOLD_ONLY_MISSES=1 \
+	ECO_FROM=eco_limits ECO_TO=eco_shift ECO_SDC=constraints/shift.sdc ECO_CLOCK_SPLIT=0 ECO_RIP_UP=1 ECO_HOLD_ONLY_MISSES=1 ECO_LIMIT_MARGIN=$(SQ_ECO_LIMIT_MARGIN) \
 	  $(call sq_pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/figures.txt
 
@@ -161,3 +163,58 @@ square-floorplan: $(SQ_BUILD)/floorplan/$(DESIGN).odb
 square-grid: $(SQ_BUILD)/grid/$(DESIGN).odb
 square-place: $(SQ_BUILD)/place/$(DESIGN).odb
 square-picture: $(SQ_BUILD)/place/layout.png
+
+# CHECKS
+# The 1.3 RTL and its synthesis are checked in 1.3's own run, so 1.5 first shows that its synthesized
+# netlist is that of 1.3, byte for byte. Then the final netlist against synthesis, the 1.0 checks of
+# clocks, macro offsets, feed points, scan, X-propagation and views on the 1.5 layout, the port-register
+# clock table, and 1.5's own checks: outline, floorplan and scan, the five earlier DEFs and the spares.
+SQ_SOURCES = $(patsubst rtl/%,$(SQ_BUILD)/src/rtl/%,$(SOURCES))
+SQ_REFERENCE_SYNTH ?= $(LP_BUILD)/synth/$(DESIGN).v
+
+.PHONY: square-synthesis-same square-synthesis-same-fault square-equiv square-clock-table square-earlier-defs square-spares \
+  square-all-checks square-own-checks square-signoff ci-square
+
+square-synthesis-same:
+	cmp $(SQ_BUILD)/synth/$(DESIGN).v $(SQ_REFERENCE_SYNTH)
+	@echo "square-synthesis-same: pass, $(SQ_BUILD)/synth/$(DESIGN).v equals $(SQ_REFERENCE_SYNTH)"
+
+# The 1.4 synthesis, at 11.63 ns, is the broken reference, and the comparison must fail on it.
+square-synthesis-same-fault:
+	! cmp -s $(SQ_BUILD)/synth/$(DESIGN).v $(FAST_BUILD)/synth/$(DESIGN).v
+	@echo "square-synthesis-same failed against the 1.4 synthesis"
+
+square-equiv: square-gds
+	$(MAKE) equiv EQUIV_ODB=$(SQ_BUILD)/final/$(DESIGN).odb EQUIV_SYNTH=$(SQ_BUILD)/synth EQUIV_DIR=$(SQ_BUILD)/equiv \
+	  SOURCES="$(SQ_SOURCES)"
+
+square-clock-table:
+	$(MAKE) LP_BUILD=$(SQ_BUILD) $(SQ_DONE_OLD) LP_TABLE_ORIGIN="the release 1.5 final DEF" lp-clock-table
+
+square-earlier-defs:
+	$(MAKE) LP_BUILD=$(SQ_BUILD) LP_EARLIER_SUMS=square/earlier_defs.md5 LP_EARLIER_RELEASES="flow eco11 eco12 lp13 fast14" \
+	  lp-earlier-defs lp-earlier-defs-fault
+
+square-spares:
+	$(MAKE) FAST_SPARE_DEF=$(SQ_BUILD)/final/$(DESIGN).def FAST_CHECK_DIR=$(SQ_BUILD)/checks fast-spares fast-spares-fault
+
+square-own-checks: square-checks square-earlier-defs square-spares
+
+square-all-checks: square-views
+	status=0; \
+	$(MAKE) -k square-synthesis-same square-synthesis-same-fault square-equiv square-clock-table square-own-checks || status=1; \
+	$(SQ_SUBMAKE) $(SQ_DONE_OLD) SCAN_UNCHAINED=spare_ -k clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift \
+	  scan-shift-fault xcheck xcheck-fault views-check views-check-fault || status=1; \
+	exit $$status
+
+square-signoff: square-gds square-views
+	signoff run signoff/$(DESIGN)-square.toml $(SIGNOFF_OPTIONS)
+
+# CI
+# The outline and the floorplan and scan check on the 1.5 placement, and the early check of the 1.5
+# level on its floorplan with taps and grid. The bench of the 1.3 RTL already runs in CI.
+ci-square:
+	$(MAKE) square-place
+	$(MAKE) square-checks SQ_CHECK_DEF=$(SQ_BUILD)/place/$(DESIGN).def SQ_CHECK_DB=$(SQ_BUILD)/place/$(DESIGN).odb \
+	  SQ_CHECK_DIR=$(SQ_BUILD)/checks/place
+	signoff run signoff/$(DESIGN)-square.toml --early $(SQ_BUILD)/grid/$(DESIGN).def --out build/signoff-early-square
