@@ -132,6 +132,7 @@ ci:
 	$(MAKE) ci-metal
 	$(MAKE) ci-lp
 	$(MAKE) ci-fast
+	$(MAKE) ci-square
 
 clean:
 	rm -rf $(BUILD)
