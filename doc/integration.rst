@@ -537,6 +537,122 @@ of R54):
      - 115.46 mW
      - 346.4 mW
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.3 design in a square slot of 1.2's area, for a chip
+floorplan that has no 1.17:1 slot. Its ports, registers, latencies and
+``ID`` (0x5349_4312) behave exactly as 1.2's in ``func``, cycle for cycle,
+since it takes the 1.3 RTL and the 1.3 synthesis unchanged. The port budgets,
+clocks and modes are 1.2's. The slot, the pin positions, the power joins and
+the clock insertion are new, and the chip's floorplan takes them from this
+section and from the hand-off views in ``build/sq15/views`` (``make
+square-views``).
+
+- **Outline:** 1,721.78 x 1,721.76 um (3,743 sites by 633 rows,
+  2,964,492 um2), with the core 10.12 um inside the west and east edges and
+  10.88 um inside the north and south edges.
+- **Pins:** on 1.2's edges and in 1.2's order along each edge, on 1.2's
+  layers:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - edge
+       - pins
+       - layer
+       - positions along the edge (um)
+       - pitch (um)
+     * - west (chip samples)
+       - 131
+       - met3
+       - 925.82 to 1,191.02, from the south
+       - 2.04
+     * - north (taps)
+       - 27
+       - met2
+       - 854.91 to 866.87, from the west
+       - 0.46
+     * - east (soft symbols)
+       - 44
+       - met3
+       - 912.22 to 1,204.62, from the south
+       - 6.80
+     * - south (APB, clocks, resets, test, scan)
+       - 52 and 51
+       - met2
+       - 497.03 to 614.33 and 1,108.83 to 1,223.83, from the west
+       - 2.30
+
+  The tap pins stand one met2 track apart, which the chip's route must meet
+  on adjacent tracks.
+- **Power joins:** the block's met5 strap pairs end on its west and east
+  edges, at x = 10.92 and 1,710.86 um and 124 heights a net from 24.48 to
+  1,705.25 um (``signoff/feed_points_square.toml``). The chip feeds them there,
+  as in 1.2's slot, at the square's own heights.
+- **Clock insertion:** the tree is new, so the neighbours are clocked by
+  1.5's table, not 1.2's. ``make square-clock-table`` on the final layout of
+  R62, byte-identical to R63's, gives for each clock, mode and corner the
+  mean insertion to the port registers and the largest offset of one of
+  them from that mean:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock, mode
+       - port registers
+       - mean insertion, ps (ss, tt, ff)
+       - largest offset, ps (ss, tt, ff)
+     * - ``core_clk``, ``func``
+       - 376
+       - 5,543.3, 3,039.7, 1,997.6
+       - 395.3, 201.0, 113.8
+     * - ``apb_clk``, ``func``
+       - 223
+       - 1,890.2, 1,054.5, 699.8
+       - 14.0, 6.8, 9.4
+     * - ``core_clk``, ``shift``
+       - 599
+       - 5,508.5, 3,029.2, 1,993.6
+       - 430.1, 211.5, 117.8
+
+  The chip clocks the neighbours of a 1.5 instance by these means. At the
+  slow corner the ``core_clk`` mean in ``func`` lies 0.588 ns later than
+  1.2's (4,955.4 ps) and the ``apb_clk`` mean 0.550 ns earlier (2,440.6 ps).
+  The largest offsets stay within 1.2's, except for ``core_clk`` at the slow
+  corner, which passes 1.2's by 29 ps in ``func`` and by 58 ps in ``shift``.
+  No 1.2 table binds the new slot. The sign-off's clock check holds
+  every port register within its bound around the mean (R61).
+- **Scan:** the chains are stitched again on the 1.5 placement, eight and
+  balanced (1,031 to 1,039 flops), so the chip generates its scan patterns
+  again for 1.5.
+- **Spares:** 1.5 carries the 260 spare cells of 1.1 in the same kinds and 20
+  groups, at places of its own (``build/sq15/spares/spares.csv``), with every
+  input tied and every output open.
+
+Power for the chip's budget, at the workload and ``tt_025C_1v80`` with the
+specification's 6 mW a macro (sign-off power check of R61):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - slot
+     - one instance
+     - three instances
+   * - 1.2
+     - 1.17:1
+     - 121.19 mW
+     - 363.6 mW
+   * - 1.3
+     - 1.17:1
+     - 108.66 mW
+     - 326.0 mW
+   * - 1.5
+     - square
+     - 108.59 mW
+     - 325.8 mW
+
 Spare cells
 -----------
 
