@@ -83,6 +83,60 @@ foreach macro [$block getInsts] {
 }
 if {[llength $hung] != 10} { error "[llength $hung] macro gates moved, not 10" }
 
+# CENTRED MACRO GATES
+# With the centred rule, each gate climbs from its net up to two levels further, to the net at which
+# clk0 comes nearest the mean clock arrival of all its capture flops, by the estimate on placement
+# wires. The leaf rule left the A0 gates above a late leaf, and their clk0 arrived up to 0.55 ns after
+# the mean of the core_clk flops (R63).
+proc rise_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { error "no rise arrival at [get_full_name $pin]" }
+    return $arrival
+}
+proc driver_pin {net} {
+    set driver [$net getFirstOutput]
+    get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]
+}
+if {$::square_gate_rule eq "centred"} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set centred {}
+    foreach entry $hung {
+        lassign $entry macro_name gate_name
+        set gate [$block findInst $gate_name]
+        set clock_input [$gate findITerm CLK]
+        set captures {}
+        foreach pin [get_fanout -from [get_pins $macro_name/dout0*] -endpoints_only] {
+            set flop_clock [get_pins -quiet -of_objects [$pin instance] -filter "lib_pin_name == CLK"]
+            if {![llength $flop_clock]} continue
+            lappend captures [rise_arrival $flop_clock]
+        }
+        set target [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+        set net [$clock_input getNet]
+        set source [clock_source $net]
+        set lag [expr {[rise_arrival [get_pins $macro_name/clk0]] - [rise_arrival [driver_pin $net]]}]
+        set best $net
+        set best_error [expr {abs([rise_arrival [driver_pin $net]] + $lag - $target)}]
+        set candidate $net
+        for {set level 0} {$level < 2} {incr level} {
+            set driver [[$candidate getFirstOutput] getInst]
+            if {![is_tree_buffer $driver]} break
+            set candidate [[$driver findITerm A] getNet]
+            if {[clock_source $candidate] ne $source || [$candidate getFirstOutput] eq "NULL"} break
+            set error [expr {abs([rise_arrival [driver_pin $candidate]] + $lag - $target)}]
+            if {$error < $best_error} { set best $candidate; set best_error $error }
+        }
+        if {$best ne $net} {
+            $clock_input disconnect
+            $clock_input connect $best
+        }
+        lappend centred [list $macro_name [$best getName] [format %.3f $target] [format %.3f $best_error]]
+        puts [format "macro gate %s of %s centred on %s, %.3f ns from its capture flops' mean %.3f ns (estimate)" \
+            $gate_name $macro_name [$best getName] $best_error $target]
+    }
+    unset_propagated_clock [all_clocks]
+}
+
 # LONE CLOCK NETS
 # Every register is clocked through a tree cell. A macro gate drives its macro over a few microns and
 # needs none.

@@ -24,6 +24,11 @@ set ::square_pin_zone 0
 set ::square_blind_margin 10.0
 # Depth of the soft blockage at each pair channel's mouth.
 set ::square_mouth_depth 30.0
+# CLOCK TREE
+# Each macro gate hangs above the leaf of most of its capture flops (leaf), or from there up to two
+# levels higher, where clk0 comes nearest their mean arrival (centred).
+set ::square_gate_rule leaf
+
 # Pins stand at most this many tracks apart.
 set ::square_pin_tracks_max 10
 
