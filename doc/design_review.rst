@@ -9,8 +9,9 @@ output framing. Rows E1 on came from release 1.1, which changes the error
 counts, and rows M1 to M5 from the review of release 1.2, a metal-only
 change on the 1.1 layout. Row E8 is a fault of release 1.1 that 1.2 fixes.
 Rows P1 to P7 came from the review of release 1.3, the low-power layout of
-the 1.2 function, and rows S1 to S8 from the review of release 1.4, the
-86 MHz grade of the 1.2 function.
+the 1.2 function, rows S1 to S8 from the review of release 1.4, the 86 MHz
+grade of the 1.2 function, and rows Q1 to Q7 from the review of release 1.5,
+the 1.3 design in a square outline.
 
 .. list-table::
    :header-rows: 1
@@ -470,3 +471,70 @@ the 1.2 function, and rows S1 to S8 from the review of release 1.4, the
        20 groups, and routes only their ties.
      - ``make fast-spares`` and its fault target (a spare flop's clock on a
        clock net, a spare flop's scan input on a chain, a missing spare)
+   * - Q1
+     - Three columns of four upright macros leave 110 um across each side
+       column for the 131 west pins and two pair channels, and four turned
+       macros across the south edge fail the same way for the 103 south pins.
+     - serious
+     - The floorplan notes count every channel of four arrangements before any
+       layout. The first candidate (A) fails at its 43.12 um north pair
+       channels and, placed once, walled the core in two (20,256 tracks of
+       overflow, R56). Arrangement D passes every count and is built: the
+       turned north row, and three upright stacks on the south edge with the
+       channel banks in the middle one.
+     - ``square/channel_counts.py`` and its fault; the congestion maps of R56
+       and R62; global route overflow of 3 tracks and no router violation in
+       R62 and R63
+   * - Q2
+     - Bank ports at the pair channels' mouths would put ``dout0`` 140 to 340
+       um from its mux, past the pin's 27.56 fF.
+     - serious
+     - The bank-select muxes stand along each pair channel beside the pins,
+       and the far ends of the corner pair channels are kept free of cells.
+       The farthest cell on a ``dout0`` net is 88 um from its pin.
+     - the sign-off's electrical check (R63); ``runs/r62_dout_distance.py``;
+       the worst read path, +1.610 ns at ss (``runs/r62_read_paths.tcl``)
+   * - Q3
+     - 1.2's tree and port-register table cannot hold in a new slot, and the
+       builder balances each macro gate with the flops, so ``clk0`` trails its
+       capture flops.
+     - serious
+     - A new tree, with each macro gate moved above the leaf of most of its
+       capture flops behind the same clock source (the channel banks' gates
+       above their own leaf). The new port-register table goes to the chip.
+       The ``clk0`` offsets are reported, up to +0.520 ns at ss against the
+       0.15 ns allowance, and the half-cycle read is judged by slack.
+     - the sign-off's clocks and slack checks (R63); ``make
+       square-clock-table`` and ``make clock-offsets``, in the integration and
+       floorplan notes
+   * - Q4
+     - 1.3's 109.0 mW goal rested on 1.2's tree and register places.
+     - serious
+     - The goal is the chip's budget per instance, 121.19 mW. Power is read at
+       each arrangement's first layout with a tree and split by clock
+       network, registers, combinational logic and macros against 1.3's
+       108.66 mW. Arrangement A got no tree.
+     - the sign-off's power check and goal (R61: 108.59 mW; R63)
+   * - Q5
+     - CI would repeat the bench of the 1.3 RTL.
+     - minor
+     - CI adds only the outline and the floorplan and scan check on the 1.5
+       placement, and the early check on the 1.5 floorplan and grid.
+     - ``make ci-square``, in CI
+   * - Q6
+     - The pin placer orders a group by the netlist, which failed the frozen
+       pin order on 203 pins (R42).
+     - minor
+     - Every signal pin is placed by script in 1.2's order along its edge,
+       from ``square/pin_order.txt``.
+     - the sign-off's frozen check of ports and pin order (R61, R63)
+   * - Q7
+     - The 1.2 floorplan and scan check, slot check and grid script assume
+       quarter-turned macros.
+     - minor
+     - 1.5 has its own floorplan and scan check, outline check and grid
+       script, which no earlier stage reads, and the earlier final DEFs are
+       checked unchanged.
+     - ``make square-floorplan-check``, ``make square-outline``, ``make
+       square-earlier-defs``, each with its fault; the sign-off's grid and IR
+       checks (R63)

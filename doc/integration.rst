@@ -622,7 +622,7 @@ square-views``).
   The largest offsets stay within 1.2's, except for ``core_clk`` at the slow
   corner, which passes 1.2's by 29 ps in ``func`` and by 58 ps in ``shift``.
   No 1.2 table binds the new slot. The sign-off's clock check holds
-  every port register within its bound around the mean (R61).
+  every port register within its bound around the mean (R63).
 - **Scan:** the chains are stitched again on the 1.5 placement, eight and
   balanced (1,031 to 1,039 flops), so the chip generates its scan patterns
   again for 1.5.
@@ -631,7 +631,7 @@ square-views``).
   input tied and every output open.
 
 Power for the chip's budget, at the workload and ``tt_025C_1v80`` with the
-specification's 6 mW a macro (sign-off power check of R61):
+specification's 6 mW a macro (sign-off power check of R63):
 
 .. list-table::
    :header-rows: 1

@@ -390,6 +390,36 @@ same lengths (1,033 to 1,038 flops). The crossing bounds are 11.63 ns in
 
 1.4 has no open item in ``tb/pending``.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.3 RTL in a square outline, with the 1.3 testbench and
+the 1.3 run list unchanged (``square/design.json``). Its synthesized netlist
+is 1.3's byte for byte, which ``make square-synthesis-same`` checks (its fault
+compares against the 1.4 synthesis and must fail), so the wrapper proofs and
+the top-level proof of 1.3 cover 1.5's netlist as well.
+
+- ``make square-equiv`` proves the final netlist against the synthesis.
+  In R60 this proof failed, and its diagnosis named the two channel bank
+  clock gates that the tree stage had moved behind another clock gate. The
+  workload of the sign-off's power check had failed on the same netlist, with
+  every symbol zero.
+- ``make square-all-checks`` runs the 1.0 checks that do not assume 1.2's
+  floorplan on the 1.5 layout (clocks, clock offsets, feed points, scan
+  shift, four-state reset, views), the port-register clock table, and 1.5's
+  own checks: the outline, the floorplan and scan check, the five earlier
+  final DEFs against R54's sums and the spare set against 1.1's. Each has a
+  fault target that must fail. The 1.2 slot check (``make macro-slots``)
+  does not run on 1.5, whose slots are its own.
+- The floorplan and scan check traces each chain through buffers, inverters,
+  the inverting buffers that repair inserts and hold delay cells. Before it
+  knew the inverting buffers, it stopped three chains at a ``bufinv_16``
+  on R61's final layout. The 1.0 check, which runs on 1.0's placement only,
+  still does not know them.
+
+The chains of 1.5 hold 1,031 to 1,039 flops (R62, the same layout as R63).
+1.5 has no open item in ``tb/pending``.
+
 Not checked
 -----------
 

@@ -552,3 +552,100 @@ count). Area is placed standard-cell area without fill and taps.
      - 60,391
      - 561,351
      - ``r54_clean_signoff_five.rst``
+   * - R56
+     - placement of arrangement A (1.5, channel banks in the centre)
+     - +0.008
+     - 0
+     - +0.045
+     - 20,256
+     -
+     - 42,249
+     - 465,612
+     - ``r56_square_floorplan.rst``
+   * - R57
+     - placement of arrangement D (1.5), channel banks facing each other
+     - +0.760
+     - 0
+     - +0.042
+     - 5,974
+     -
+     - 42,253
+     - 465,159
+     - ``r56_square_floorplan.rst``
+   * - R58
+     - placement, taps in the north pair channels, routability-driven
+     - +0.682
+     - 0
+     - +0.041
+     - 2,604
+     -
+     - 42,215
+     - 465,023
+     - ``r56_square_floorplan.rst``
+   * - R59
+     - placement trials (best 286) and the first tree and route, stopped by
+       DRT-0073 at two abutting macros; route-stage setup -0.85
+     - +0.391
+     - 0
+     - +0.100
+     - 286
+     -
+     -
+     -
+     - ``r56_square_floorplan.rst``
+   * - R60
+     - 1.5 final layout, middle channel 14 um, stack channels 80 um;
+       workload failed on the netlist, 22 slew pins
+     - +0.247 (sign-off, ``--only``)
+     -
+     - +0.101
+     - 834
+     - 7
+     -
+     -
+     - ``r56_square_floorplan.rst``
+   * - R61
+     - 1.5 final layout with R60's three fixes; 3 slew pins 8 ps over
+     - +0.546 (sign-off, ``--only``)
+     -
+     - +0.102
+     - 5,876
+     - 0
+     -
+     - 547,461
+     - ``r56_square_floorplan.rst``
+   * - R62
+     - 1.5 with a 20% limit margin in the ECO rounds, electrical check
+       passed (final DEF ``c684fa34``)
+     -
+     -
+     -
+     - 5,876
+     - 0
+     -
+     -
+     - ``r56_square_floorplan.rst``
+   * - R63
+     - ``make signoff`` from a clean clone of ``0dec87a``: 1.0 to 1.4 equal
+       to R54, 1.5 built beside them (final DEF ``c684fa34``), SIGNOFF PASS
+       for all six levels (1.5: 31 passed); the 1.0 clock check failed on
+       the A0 pair's ``clk0`` on 1.5
+     - +0.537
+     - 0
+     - +0.102
+     - 3 (route stage)
+     - 0
+     - 54,734
+     - 548,003
+     - ``r63_clean_signoff_six.rst``
+   * - R65
+     - 1.5 trial with the centred macro gates: the clock check passes, the
+       ECO rounds end at -3.39 ns (flow estimate); not adopted
+     - -3.39
+     - -359.7
+     - +0.122
+     - 0 (route stage)
+     - 0
+     -
+     -
+     - ``r63_clean_signoff_six.rst``
