@@ -520,7 +520,8 @@ the 1.3 design in a square outline.
      - minor
      - CI adds only the outline and the floorplan and scan check on the 1.5
        placement, and the early check on the 1.5 floorplan and grid.
-     - ``make ci-square``, in CI
+     - ``make ci-square``, in CI (15 min 7 s for all of CI, early check
+       SIGNOFF PARTIAL with 4 passed, R63 record)
    * - Q6
      - The pin placer orders a group by the netlist, which failed the frozen
        pin order on 203 pins (R42).

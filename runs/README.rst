@@ -638,6 +638,16 @@ count). Area is placed standard-cell area without fill and taps.
      - 54,734
      - 548,003
      - ``r63_clean_signoff_six.rst``
+   * - R64
+     - release run ``--release`` of 1.5 on the R63 layout, SIGNOFF PASS, 32 passed
+     - +0.537
+     - 0
+     - +0.102
+     -
+     - 0
+     - 54,734
+     - 548,003
+     - ``r63_clean_signoff_six.rst``
    * - R65
      - 1.5 trial with the centred macro gates: the clock check passes, the
        ECO rounds end at -3.39 ns (flow estimate); not adopted
