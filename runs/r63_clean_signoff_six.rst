@@ -175,7 +175,7 @@ R64, release run
 R64 is ``signoff run signoff/prattle_sic-square.toml --release --out
 build/signoff-release-square`` in the R63 clone on the same layout, updated
 to the commit that holds R63's recorded figures (``9c10db1``), from 20:55 to
-21:12::
+21:10::
 
     PASS  lvs          10 of 10 items passed, 574 s
     PASS  drc          3 of 3 items passed, 851 s
