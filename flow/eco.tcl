@@ -169,7 +169,9 @@ proc split_clock_leaves {bound} {
 # only if an endpoint misses the margin, since the repair otherwise pads endpoints that meet it. The slew and load margin covers the sign-off's
 # 5% net derate. The setup margin covers the difference between these parasitics and the sign-off
 # extraction, which left one builder path 0.13 ns short after a repair without margin.
-# ECO_LIMIT_MARGIN widens the slew and load margin, in percent.
+# ECO_LIMIT_MARGIN widens the slew and load margin, in percent. With ECO_SETUP_ONLY_MISSES set, setup
+# is repaired only where an endpoint comes within 0.05 ns of missing, so that a last round on a clean
+# database changes nothing.
 set ::limit_margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) : 10}]
 set eco_nets [eco_round {
     if {![info exists ::env(ECO_CLOCK_SPLIT)] || $::env(ECO_CLOCK_SPLIT)} { split_clock_leaves 0.20 }
@@ -177,7 +179,9 @@ set eco_nets [eco_round {
     if {![info exists ::env(ECO_HOLD_ONLY_MISSES)] || !$::env(ECO_HOLD_ONLY_MISSES) || [worst_slack -min -corner fast] < 0.05} {
         repair_timing -hold -hold_margin 0.05
     }
-    repair_timing -setup -setup_margin 0.15
+    if {![info exists ::env(ECO_SETUP_ONLY_MISSES)] || !$::env(ECO_SETUP_ONLY_MISSES) || [worst_slack -max -corner slow] < 0.05} {
+        repair_timing -setup -setup_margin 0.15
+    }
 }]
 
 # LIMITS AFTER THE REROUTE
@@ -190,8 +194,28 @@ for {set round 0} {$round < 3} {incr round} {
     incr eco_nets [eco_round { repair_design -slew_margin $::limit_margin -cap_margin $::limit_margin }]
 }
 
+# SETUP AFTER THE REROUTE
+# With ECO_AFTER_SETUP set, up to two more rounds repair setup while the extracted wires of the
+# rerouted database still miss it at the slow corner: a rerouted net can take a detour round a crowded
+# channel mouth, which only the extraction after the route shows (R65, 2.3 mm for a 90 um net).
+set after_setup ""
+if {[info exists ::env(ECO_AFTER_SETUP)] && $::env(ECO_AFTER_SETUP)} {
+    for {set round 0} {$round < 3} {incr round} {
+        set after_setup [format %.3f [worst_slack -max -corner slow]]
+        puts "setup after the reroute: $after_setup ns, slew and load misses $misses"
+        if {($after_setup >= 0 && $misses == 0) || $round == 2} break
+        incr eco_nets [eco_round {
+            repair_design -slew_margin $::limit_margin -cap_margin $::limit_margin
+            repair_timing -setup -setup_margin 0.15
+        }]
+        extract_corners $reports
+        set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    }
+}
+
 set channel [open $reports/figures.txt w]
 dict for {name value} $before { puts $channel "before_$name $value" }
+if {$after_setup ne ""} { puts $channel "after_setup_wns_ns $after_setup" }
 puts $channel "eco_nets $eco_nets"
 puts $channel "after_slew_load_misses $misses"
 close $channel

@@ -137,6 +137,54 @@ if {$::square_gate_rule eq "centred"} {
     unset_propagated_clock [all_clocks]
 }
 
+# BOUNDED MACRO GATES
+# With the bounded rule, a gate whose clk0 trails the mean clock arrival of its clock's flops by more
+# than ::square_gate_bound climbs one level at a time, up to two levels, and stops at the first net
+# where it no longer does. The mean is the one that the clock check takes: every rising-edge flop of
+# the clock except the clock gates, by the estimate on placement wires at the slow corner. The leaf
+# rule left every residual bank's clk0 between 308 and 545 ps after that mean at ss, against the
+# check's 384.6 ps (R63).
+if {$::square_gate_rule eq "bounded"} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set bounded {}
+    foreach entry $hung {
+        lassign $entry macro_name gate_name
+        set gate [$block findInst $gate_name]
+        set clock_input [$gate findITerm CLK]
+        set clock [get_clocks -quiet [clock_source [$clock_input getNet]]]
+        if {[llength $clock] != 1} { error "the gate of $macro_name is not behind a clock port" }
+        set latencies {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[[$inst getMaster] isBlock] || [string match *clkp* [[$inst getMaster] getName]]} continue
+            lappend latencies [rise_arrival $pin]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        set net [$clock_input getNet]
+        set source [clock_source $net]
+        set offset [expr {[rise_arrival [get_pins $macro_name/clk0]] - $mean}]
+        set start $offset
+        set level 0
+        while {$offset > $::square_gate_bound && $level < 2} {
+            set driver [[$net getFirstOutput] getInst]
+            if {![is_tree_buffer $driver]} break
+            set above [[$driver findITerm A] getNet]
+            if {[clock_source $above] ne $source || [$above getFirstOutput] eq "NULL"} break
+            $clock_input disconnect
+            $clock_input connect $above
+            set net $above
+            incr level
+            estimate_parasitics -placement
+            set offset [expr {[rise_arrival [get_pins $macro_name/clk0]] - $mean}]
+        }
+        lappend bounded [list $macro_name [$net getName] $level [format %.3f $start] [format %.3f $offset]]
+        puts [format "macro gate %s of %s bounded: %d levels up to %s, clk0 %+.3f ns from the %s flop mean (was %+.3f, estimate)" \
+            $gate_name $macro_name $level [$net getName] $offset [get_name $clock] $start]
+    }
+    unset_propagated_clock [all_clocks]
+}
+
 # LONE CLOCK NETS
 # Every register is clocked through a tree cell. A macro gate drives its macro over a few microns and
 # needs none.

@@ -25,9 +25,11 @@ set ::square_blind_margin 10.0
 # Depth of the soft blockage at each pair channel's mouth.
 set ::square_mouth_depth 30.0
 # CLOCK TREE
-# Each macro gate hangs above the leaf of most of its capture flops (leaf), or from there up to two
-# levels higher, where clk0 comes nearest their mean arrival (centred).
-set ::square_gate_rule leaf
+# Each macro gate hangs above the leaf of most of its capture flops (leaf); from there it climbs up to
+# two levels, to where clk0 comes nearest its capture flops' mean arrival (centred), or until clk0
+# trails the mean arrival of the clock's flops by at most ::square_gate_bound ns (bounded).
+set ::square_gate_rule bounded
+set ::square_gate_bound 0.15
 
 # Pins stand at most this many tracks apart.
 set ::square_pin_tracks_max 10

@@ -110,18 +110,31 @@ $(SQ_BUILD)/eco_shift/$(DESIGN).odb: $(SQ_BUILD)/stamps/eco_shift.md5
 	  $(call sq_pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/figures.txt
 
+# A last functional round on the shift round's result: the shift constraints do not time the
+# functional paths, and a net that the shift round routes again can come out long enough to miss
+# setup there (R65). It repairs only misses, so a clean database passes unchanged, and after its own
+# reroute it repairs setup again while the extraction shows a miss.
+$(SQ_BUILD)/stamps/eco_close.md5: $(SQ_BUILD)/eco_shift/$(DESIGN).odb $(SQ_ECO_COMMON) constraints/func.sdc FORCE
+	$(stamp)
+
+$(SQ_BUILD)/eco_close/$(DESIGN).odb: $(SQ_BUILD)/stamps/eco_close.md5
+	@mkdir -p $(@D)
+	ECO_FROM=eco_shift ECO_TO=eco_close ECO_SDC=constraints/func.sdc ECO_CLOCK_SPLIT=0 ECO_RIP_UP=1 ECO_HOLD_ONLY_MISSES=1 ECO_SETUP_ONLY_MISSES=1 \
+	  ECO_AFTER_SETUP=1 ECO_LIMIT_MARGIN=$(SQ_ECO_LIMIT_MARGIN) $(call sq_pnr,flow/eco.tcl,$(@D)/eco.log)
+	cat $(@D)/figures.txt
+
 # SPARE CELLS
 # The spares of 1.1 in its kinds, counts and 20 groups, after the last repair, with their ties routed.
 SQ_SPARE_GROUPS := 20
 
-$(SQ_BUILD)/stamps/spares.md5: $(SQ_BUILD)/eco_shift/$(DESIGN).odb flow/setup.tcl eco/spares.tcl fast/start_cells.tcl FORCE
+$(SQ_BUILD)/stamps/spares.md5: $(SQ_BUILD)/eco_close/$(DESIGN).odb flow/setup.tcl eco/spares.tcl fast/start_cells.tcl FORCE
 	$(stamp)
 
 $(SQ_BUILD)/spares/$(DESIGN).odb: $(SQ_BUILD)/stamps/spares.md5
 	@mkdir -p $(@D)
-	SPARES_FROM=$(SQ_BUILD)/eco_shift/$(DESIGN).odb SPARES_TO=$@ SPARES_TABLE=$(@D)/spares.csv SPARES_GROUPS=$(SQ_SPARE_GROUPS) \
+	SPARES_FROM=$(SQ_BUILD)/eco_close/$(DESIGN).odb SPARES_TO=$@ SPARES_TABLE=$(@D)/spares.csv SPARES_GROUPS=$(SQ_SPARE_GROUPS) \
 	  $(call sq_pnr,eco/spares.tcl,$(@D)/spares.log)
-	START_CELLS_FROM=$(SQ_BUILD)/eco_shift/$(DESIGN).odb START_CELLS=$(@D)/start_cells.txt \
+	START_CELLS_FROM=$(SQ_BUILD)/eco_close/$(DESIGN).odb START_CELLS=$(@D)/start_cells.txt \
 	  $(call sq_pnr,fast/start_cells.tcl,$(@D)/start_cells.log)
 	grep -h "spare groups:" $(@D)/spares.log | tail -1
 
