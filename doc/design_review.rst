@@ -483,17 +483,17 @@ the 1.3 design in a square outline.
        turned north row, and three upright stacks on the south edge with the
        channel banks in the middle one.
      - ``square/channel_counts.py`` and its fault; the congestion maps of R56
-       and R62; global route overflow of 3 tracks and no router violation in
-       R62 and R63
+       and R62; global route overflow of 3 tracks (R62, R63) and of none
+       (R68), and no router violation
    * - Q2
      - Bank ports at the pair channels' mouths would put ``dout0`` 140 to 340
        um from its mux, past the pin's 27.56 fF.
      - serious
      - The bank-select muxes stand along each pair channel beside the pins,
        and the far ends of the corner pair channels are kept free of cells.
-       The farthest cell on a ``dout0`` net is 88 um from its pin.
-     - the sign-off's electrical check (R63); ``runs/r62_dout_distance.py``;
-       the worst read path, +1.610 ns at ss (``runs/r62_read_paths.tcl``)
+       The farthest cell on a ``dout0`` net is 87 um from its pin (R68).
+     - the sign-off's electrical check (R68); ``runs/r62_dout_distance.py``;
+       the worst read path, +0.924 ns at ss (``runs/r62_read_paths.tcl``)
    * - Q3
      - 1.2's tree and port-register table cannot hold in a new slot, and the
        builder balances each macro gate with the flops, so ``clk0`` trails its
@@ -501,12 +501,16 @@ the 1.3 design in a square outline.
      - serious
      - A new tree, with each macro gate moved above the leaf of most of its
        capture flops behind the same clock source (the channel banks' gates
-       above their own leaf). The new port-register table goes to the chip.
-       The ``clk0`` offsets are reported, up to +0.520 ns at ss against the
-       0.15 ns allowance, and the half-cycle read is judged by slack.
-     - the sign-off's clocks and slack checks (R63); ``make
-       square-clock-table`` and ``make clock-offsets``, in the integration and
-       floorplan notes
+       above their own leaf), then up to two levels higher until its
+       ``clk0`` trails the flop mean by at most 0.15 ns (bounded rule, R66).
+       The leaf rule alone left the A0 pair's ``clk0`` 0.545 ns after the
+       flop mean, which the 1.0 clock check failed (R63). The new
+       port-register table goes to the chip. The ``clk0`` offsets are
+       reported: the latest is +0.108 ns at ss against the 0.15 ns
+       allowance, and the half-cycle read is judged by slack.
+     - the sign-off's clocks and slack checks and the 1.0 clock check
+       (R68); ``make square-clock-table`` and ``make clock-offsets``, in the
+       integration and floorplan notes
    * - Q4
      - 1.3's 109.0 mW goal rested on 1.2's tree and register places.
      - serious
@@ -514,21 +518,22 @@ the 1.3 design in a square outline.
        each arrangement's first layout with a tree and split by clock
        network, registers, combinational logic and macros against 1.3's
        108.66 mW. Arrangement A got no tree.
-     - the sign-off's power check and goal (R61: 108.59 mW; R63)
+     - the sign-off's power check and goal (R61 and R63: 108.59 mW; R68:
+       109.03 mW)
    * - Q5
      - CI would repeat the bench of the 1.3 RTL.
      - minor
      - CI adds only the outline and the floorplan and scan check on the 1.5
        placement, and the early check on the 1.5 floorplan and grid.
-     - ``make ci-square``, in CI (15 min 7 s for all of CI, early check
-       SIGNOFF PARTIAL with 4 passed, R63 record)
+     - ``make ci-square``, in CI (14 min 33 s for all of CI at ``debabaa``,
+       early check SIGNOFF PARTIAL with 4 passed, R68 record)
    * - Q6
      - The pin placer orders a group by the netlist, which failed the frozen
        pin order on 203 pins (R42).
      - minor
      - Every signal pin is placed by script in 1.2's order along its edge,
        from ``square/pin_order.txt``.
-     - the sign-off's frozen check of ports and pin order (R61, R63)
+     - the sign-off's frozen check of ports and pin order (R61, R63, R68)
    * - Q7
      - The 1.2 floorplan and scan check, slot check and grid script assume
        quarter-turned macros.
@@ -538,4 +543,4 @@ the 1.3 design in a square outline.
        checked unchanged.
      - ``make square-floorplan-check``, ``make square-outline``, ``make
        square-earlier-defs``, each with its fault; the sign-off's grid and IR
-       checks (R63)
+       checks (R63, R68)

@@ -809,8 +809,8 @@ Utilization at placement is 47.23% of the core outside the macros (1.2:
 47.07%), measured by ``square/floorplan_check.tcl`` on the placed database.
 
 Each bank port's bank-select muxes stand beside its ``dout0`` pins. In the
-final layout of R62 (``runs/r62_dout_distance.py``), the farthest cell on
-any ``dout0`` net is 88 um from its pin (``u_res_a1_b1``), within the 150 um
+final layout of R68 (``runs/r62_dout_distance.py``), the farthest cell on
+any ``dout0`` net is 87 um from its pin (``u_res_a1_b1``; 88 um in R62), within the 150 um
 of route that the pin's 27.56 fF allows, and the sign-off's electrical check
 passes.
 
@@ -830,42 +830,61 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is new. The builder builds it with the 1.0 settings, and each
-macro clock gate then moves above the leaf that clocks most of the flops
-that capture its ``dout0`` (``square/cts.tcl``). A gate moves only to a net
-behind its own clock source. The channel banks' capture flops sit behind
-another clock gate, and a macro gate moved there would clock its macro only
-while that gate is open, which R60's workload run showed. Those two gates
-move one level above their own leaf instead. From the tree stage log of R63:
+macro clock gate then moves in two steps (``square/cts.tcl``):
+
+- **Leaf rule.** The gate moves above the leaf that clocks most of the
+  flops that capture its ``dout0``, on a net behind its own clock source.
+  The channel banks' capture flops sit behind another clock gate, and a
+  macro gate moved there would clock its macro only while that gate is open,
+  which R60's workload run showed. Those two gates move one level above
+  their own leaf instead.
+- **Bound.** A gate whose ``clk0`` then trails the mean clock arrival of
+  the ``core_clk`` flops by more than 0.15 ns climbs one tree level at a
+  time, up to two, and stops at the first net where it no longer does. The
+  mean is the one that the 1.0 clock check takes, estimated on placement
+  wires at the slow corner after each move. With the leaf rule alone, the
+  A0 pair's leaf lay late in the tree and its ``clk0`` arrived 0.545 ns
+  after that mean at ss, over the check's 3% of the period (R63); the other
+  residual banks were within 76 ps of that limit.
+
+From the tree stage log of R68:
 
 .. list-table::
    :header-rows: 1
 
    * - macros
-     - gate moved above
-     - leaf
+     - leaf rule: gate above
+     - bound: levels up, net
+     - ``clk0`` from the flop mean, estimate (ns)
    * - ``u_res_a0_b0``, ``u_res_a0_b1``
-     - the leaf of 7 of their 32 capture flops
-     - ``clknet_leaf_128_core_clk``
+     - the leaf of 7 of their 32 capture flops, ``clknet_leaf_128_core_clk``
+     - 1, ``clknet_16_49_0_core_clk``
+     - +0.089, +0.118
    * - ``u_res_a1_b0``, ``u_res_a1_b1``
-     - the leaf of 10 of 32
-     - ``clknet_leaf_74_core_clk``
+     - the leaf of 10 of 32, ``clknet_leaf_74_core_clk``
+     - 2, ``clknet_15_4_0_core_clk``
+     - -0.095, -0.042
    * - ``u_res_a2_b0``, ``u_res_a2_b1``
-     - the leaf of 7 of 32
-     - ``clknet_leaf_112_core_clk``
+     - the leaf of 7 of 32, ``clknet_leaf_112_core_clk``
+     - 1, ``clknet_16_43_0_core_clk``
+     - +0.104, +0.128
    * - ``u_res_a3_b0``, ``u_res_a3_b1``
-     - the leaf of 12 of 32
-     - ``clknet_leaf_67_core_clk``
+     - the leaf of 12 of 32, ``clknet_leaf_67_core_clk``
+     - 1, ``clknet_16_8_0_core_clk``
+     - +0.097, +0.136
    * - ``u_chan_b0``
-     - its own leaf (24 capture flops behind another source)
-     - ``clknet_leaf_37_core_clk``
+     - its own leaf (24 capture flops behind another source),
+       ``clknet_leaf_37_core_clk``
+     - 0
+     - -0.109
    * - ``u_chan_b1``
-     - its own leaf
-     - ``clknet_leaf_8_core_clk``
+     - its own leaf, ``clknet_leaf_8_core_clk``
+     - 0
+     - -0.110
 
-The capture flops of one pair spread over several leaves, so the gate
-matches only the leaf it hangs above. ``make clock-offsets`` on the final
-DEF of R62, which is byte-identical to R63's, gives each macro's offset from
-its capture flops, in ns:
+The capture flops of one pair spread over several leaves, so no single net
+matches them all. ``make clock-offsets`` on the final DEF of R68 gives each
+macro's offset from its capture flops, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -875,53 +894,57 @@ its capture flops, in ns:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``u_chan_b0``
-     - -0.214 to -0.176
-     - -0.111 to -0.089
-     - -0.052 to -0.033
+     - -0.180 to -0.150
+     - -0.089 to -0.070
+     - -0.039 to -0.027
    * - ``u_chan_b1``
-     - -0.291 to -0.253
-     - -0.156 to -0.134
-     - -0.082 to -0.063
+     - -0.270 to -0.240
+     - -0.144 to -0.125
+     - -0.076 to -0.064
    * - ``u_res_a0_b0``
-     - -0.034 to +0.520
-     - +0.006 to +0.303
-     - +0.030 to +0.214
+     - -0.279 to -0.009
+     - -0.131 to +0.031
+     - -0.063 to +0.041
    * - ``u_res_a0_b1``
-     - -0.042 to +0.511
-     - +0.001 to +0.298
-     - +0.027 to +0.211
+     - -0.285 to -0.016
+     - -0.135 to +0.028
+     - -0.065 to +0.038
    * - ``u_res_a1_b0``
-     - -0.034 to +0.394
-     - +0.004 to +0.236
-     - +0.028 to +0.170
+     - -0.607 to -0.160
+     - -0.306 to -0.066
+     - -0.177 to -0.030
    * - ``u_res_a1_b1``
-     - -0.033 to +0.395
-     - +0.005 to +0.236
-     - +0.028 to +0.170
+     - -0.607 to -0.160
+     - -0.306 to -0.066
+     - -0.177 to -0.030
    * - ``u_res_a2_b0``
-     - -0.016 to +0.409
-     - +0.017 to +0.241
-     - +0.037 to +0.171
+     - -0.287 to +0.108
+     - -0.135 to +0.078
+     - -0.066 to +0.065
    * - ``u_res_a2_b1``
-     - -0.022 to +0.403
-     - +0.014 to +0.238
-     - +0.035 to +0.169
+     - -0.292 to +0.103
+     - -0.139 to +0.075
+     - -0.068 to +0.063
    * - ``u_res_a3_b0``
-     - -0.023 to +0.400
-     - +0.014 to +0.238
-     - +0.036 to +0.172
+     - -0.268 to -0.002
+     - -0.115 to +0.031
+     - -0.053 to +0.038
    * - ``u_res_a3_b1``
-     - -0.026 to +0.397
-     - +0.013 to +0.236
-     - +0.035 to +0.171
+     - -0.273 to -0.007
+     - -0.118 to +0.028
+     - -0.055 to +0.036
 
-The worst offset, 0.520 ns on ``u_res_a0_b0`` at the slow corner, is 0.370 ns
-over the 0.15 ns that the half-cycle read budget sets aside, and 0.310 ns
-later than 1.3's worst. The release judges the half-cycle read by the
-sign-off's slack instead. Re-timed on R62's sign-off parasitics and effective
-constraints at the slow corner (``runs/r62_read_paths.tcl``), the worst read
-path of each residual macro has 2.000 to 3.422 ns of slack, and that of the
-channel banks 1.610 ns (``u_chan_b0`` into ``u_builder.tap_word[13]``). The
-core tree's insertion at the slow corner is 5.440 to 6.121 ns over 8,019
-flops in the same run, a skew of 0.680 ns, where 1.3's tree, taken over from
-1.2, gave 0.580 ns by the sign-off's own figure (R54).
+The latest ``clk0``, +0.108 ns on ``u_res_a2_b0`` at the slow corner, is
+within the 0.15 ns that the half-cycle read budget sets aside; with the leaf
+rule alone it was +0.520 ns on ``u_res_a0_b0`` (R63). The A1 pair, two
+levels up, now runs up to 0.607 ns ahead of its latest capture flop, which
+the read path gains and the write paths into the macro give up. The release
+judges the half-cycle read by the sign-off's slack. Re-timed on R68's
+sign-off parasitics and effective constraints at the slow corner
+(``runs/r62_read_paths.tcl``), the worst read path of each residual macro
+has 2.537 to 3.886 ns of slack, and that of the channel banks 0.924 ns
+(``u_chan_b0`` into ``u_builder.tap_word[4]``; 1.610 ns in R63), whose gates
+did not move. The core tree's insertion at the slow corner is 5.453 to
+5.998 ns over 8,019 flops in the same run, a skew of 0.545 ns (R63: 0.680),
+where 1.3's tree, taken over from 1.2, gave 0.580 ns by the sign-off's own
+figure (R54).

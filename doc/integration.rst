@@ -592,9 +592,8 @@ square-views``).
   as in 1.2's slot, at the square's own heights.
 - **Clock insertion:** the tree is new, so the neighbours are clocked by
   1.5's table, not 1.2's. ``make square-clock-table`` on the final layout of
-  R62, byte-identical to R63's, gives for each clock, mode and corner the
-  mean insertion to the port registers and the largest offset of one of
-  them from that mean:
+  R68 gives for each clock, mode and corner the mean insertion to the port
+  registers and the largest offset of one of them from that mean:
 
   .. list-table::
      :header-rows: 1
@@ -605,24 +604,24 @@ square-views``).
        - largest offset, ps (ss, tt, ff)
      * - ``core_clk``, ``func``
        - 376
-       - 5,543.3, 3,039.7, 1,997.6
-       - 395.3, 201.0, 113.8
+       - 5,572.3, 3,057.5, 2,007.9
+       - 406.2, 205.5, 116.5
      * - ``apb_clk``, ``func``
        - 223
-       - 1,890.2, 1,054.5, 699.8
-       - 14.0, 6.8, 9.4
+       - 1,970.7, 1,099.8, 721.8
+       - 49.5, 35.2, 30.1
      * - ``core_clk``, ``shift``
        - 599
-       - 5,508.5, 3,029.2, 1,993.6
-       - 430.1, 211.5, 117.8
+       - 5,573.0, 3,066.4, 2,013.6
+       - 405.5, 196.6, 110.8
 
   The chip clocks the neighbours of a 1.5 instance by these means. At the
-  slow corner the ``core_clk`` mean in ``func`` lies 0.588 ns later than
-  1.2's (4,955.4 ps) and the ``apb_clk`` mean 0.550 ns earlier (2,440.6 ps).
+  slow corner the ``core_clk`` mean in ``func`` lies 0.617 ns later than
+  1.2's (4,955.4 ps) and the ``apb_clk`` mean 0.470 ns earlier (2,440.6 ps).
   The largest offsets stay within 1.2's, except for ``core_clk`` at the slow
-  corner, which passes 1.2's by 29 ps in ``func`` and by 58 ps in ``shift``.
+  corner, which passes 1.2's by 40 ps in ``func`` and by 33 ps in ``shift``.
   No 1.2 table binds the new slot. The sign-off's clock check holds
-  every port register within its bound around the mean (R63).
+  every port register within its bound around the mean (R68).
 - **Scan:** the chains are stitched again on the 1.5 placement, eight and
   balanced (1,031 to 1,039 flops), so the chip generates its scan patterns
   again for 1.5.
@@ -631,7 +630,7 @@ square-views``).
   input tied and every output open.
 
 Power for the chip's budget, at the workload and ``tt_025C_1v80`` with the
-specification's 6 mW a macro (sign-off power check of R63):
+specification's 6 mW a macro (sign-off power check of R68 for 1.5):
 
 .. list-table::
    :header-rows: 1
@@ -650,8 +649,8 @@ specification's 6 mW a macro (sign-off power check of R63):
      - 326.0 mW
    * - 1.5
      - square
-     - 108.59 mW
-     - 325.8 mW
+     - 109.03 mW
+     - 327.1 mW
 
 Spare cells
 -----------

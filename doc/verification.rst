@@ -417,8 +417,12 @@ the top-level proof of 1.3 cover 1.5's netlist as well.
   on R61's final layout. The 1.0 check, which runs on 1.0's placement only,
   still does not know them.
 
-The chains of 1.5 hold 1,031 to 1,039 flops (R62, the same layout as R63).
-1.5 has no open item in ``tb/pending``.
+The chains of 1.5 hold 1,031 to 1,039 flops (R68). In R63 the 1.0 clock
+check failed on the A0 pair's ``clk0`` (+544.8 ps from the flop mean at ss
+against 384.6 ps), and ``tb/pending`` listed it. With the bounded macro gates
+(R66) every macro ``clk0`` lies between -329.8 and +24.3 ps of the mean at
+ss in both modes, every check of ``make square-all-checks`` passed in R68,
+and 1.5 has no open item in ``tb/pending``.
 
 Not checked
 -----------

@@ -659,3 +659,49 @@ count). Area is placed standard-cell area without fill and taps.
      -
      -
      - ``r63_clean_signoff_six.rst``
+   * - R66
+     - 1.5 trial with the bounded macro gates and the last functional round:
+       every macro ``clk0`` within +24.3 ps of the flop mean, all own checks
+       pass; sign-off layout checks pass (bench items need ``build/sq15``)
+     - +0.749
+     - 0
+     - +0.064
+     - 0 (route stage)
+     - 0
+     - 54,692
+     - 553,062
+     - ``r66_bounded_gates.rst``
+   * - R67
+     - the R65 trial with the last functional round: -3.373 ns mended to
+       +0.168 ns (flow estimate), one slew or load miss left; not signed off
+     - +0.165
+     - 0
+     - +0.123
+     -
+     -
+     -
+     -
+     - ``r66_bounded_gates.rst``
+   * - R68
+     - ``make signoff`` from a clean clone of ``debabaa``: 1.0 to 1.4 equal
+       to R54, 1.5 with the bounded macro gates (final DEF ``57c9f42f``),
+       SIGNOFF PASS for all six levels (1.5: 31 passed), every own check
+       passed, exit 0
+     - +0.749
+     - 0
+     - +0.064
+     - 0 (route stage)
+     - 0
+     - 54,692
+     - 553,062
+     - ``r66_bounded_gates.rst``
+   * - R69
+     - release run ``--release`` of 1.5 on the R68 layout, SIGNOFF PASS, 32 passed
+     - +0.749
+     - 0
+     - +0.064
+     -
+     - 0
+     - 54,692
+     - 553,062
+     - ``r66_bounded_gates.rst``
