@@ -14,7 +14,8 @@ name = "ff_n40C_1v95"
 role = "fast"
 
 [limits]
-ir_drop_pct = 3
+# The block's share of the 3% per rail; the chip grid takes the other 1.5% (integration notes, Supplies and IR drop).
+ir_drop_pct = 1.5
 typical_view_derate_percent = 20
 
 [routing]
