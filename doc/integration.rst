@@ -46,8 +46,8 @@ fabric, the clocks, the resets and the test controls.
      - 20 ns in and out on ``apb_clk``
 
 A budget is the part of the period that the chip may use outside the block.
-It counts from the mean arrival of the clock at the block's port registers,
-not from the clock pin (see Clocks). The budgets hold with a
+It counts from the sign-off's mean arrival of the clock over all the block's
+rising-edge registers on that clock, not from the clock pin (see Clocks). The budgets hold with a
 ``sky130_fd_sc_hd__buf_2`` or stronger driving each input and at most 30 fF,
 wire included, on each output. Every ready and data output comes straight
 from a flop. The stream rules, including the order of taps and chips when
@@ -255,7 +255,13 @@ within 2 ps.
 ``apb_clk`` is asynchronous to ``core_clk``. Every crossing inside the block
 goes through a two-flop synchronizer or a four-phase handshake, so the chip
 needs no phase or frequency relation between them, except during an APB
-reset (below).
+reset (below). The bounds in ``apb_clk`` cycles that the interface gives
+assume ``core_clk`` at least twice as fast as ``apb_clk``.
+
+- ``apb_clk`` may stop outside an APB reset; after a core reset
+  ``chip_ready`` then stays low until ``apb_clk`` runs again.
+- ``core_clk`` may stop outside an APB reset; a commit that finds a transfer
+  open then waits until ``core_clk`` runs again.
 
 Resets
 ------

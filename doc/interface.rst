@@ -179,7 +179,7 @@ and ``tap_ready`` do not depend on ``chip_valid`` or ``tap_valid``.
 Tap set. 512 words in the order user, antenna, tap, with ``tap_last`` on word
 511. ``tap_ready`` is 1 only while the core is out of reset, no field is being
 loaded or detected, and either no set is valid or the valid set has served two
-fields. A set whose ``tap_last`` comes on word 511 becomes valid with zero
+fields, and rises within 2 cycles once they hold. A set whose ``tap_last`` comes on word 511 becomes valid with zero
 fields served. If ``tap_last`` comes earlier, or is 0 on word 511, the set is
 invalid, the tap-error count increases by one (up to 255), and words up to and including
 ``tap_last`` are taken and dropped. No set is valid after an error.
@@ -191,7 +191,8 @@ set, which is invalid as well and counts as a second tap error.
 
 Field. 367 beats with ``chip_last`` on beat 366. ``chip_ready`` is 1 only while
 the core is out of reset, configuration is not wanted, a valid set has served
-fewer than two fields, and no field is being detected. If ``chip_last`` comes
+fewer than two fields, and no field is being detected, and rises within 2
+cycles once they hold. If ``chip_last`` comes
 early, the field ends at that beat. If it is 0 on beat 366, beats up to and
 including ``chip_last`` are taken and dropped (beat 366 is still written).
 Either way the field-error
@@ -245,6 +246,10 @@ Requests that meet
      - taken at once into the pending copy; active from the next set's first field
    * - APB commit while a commit is open
      - ``apb_pready`` is held low until the open transfer ends, at most 16 ``apb_clk`` cycles
+   * - commit waiting for an open transfer when the core enters reset
+     - completes with ``apb_pslverr`` 1, no effect
+   * - commit whose transfer is still open at the first chip of a set
+     - the set runs on it or on the set before; the order is free
    * - APB access to an unmapped address
      - completes at once with ``apb_pslverr`` 1, no effect, read data 0
    * - APB access to ``COMMIT`` or ``STATUS`` while the core is in reset
@@ -318,12 +323,16 @@ in its first access cycle except a commit that waits for an open transfer.
      - ``STATE``
      - RO
      - 0
-     - bit 0 configuration wanted, bit 1 set valid, bits 3:2 fields served of the set, bit 4 field in detection
+     - bit 0 configuration wanted, bit 1 set valid (0 from the first word of
+       a tap set until a good ``tap_last``), bits 3:2 fields served of the set
+       (0 from each ``tap_last``), bit 4 field in detection (an error field
+       too, until its error beat is loaded)
 
 The fields-served count wraps from 65,535 to 0, so firmware takes the
 difference between two reads. The field-error and tap-error counts stop at 255
-and hold there until a core reset clears them. An APB reset does not clear the
-counts, which live in the core. Release 1.0 wrapped all three counts, so on
+and hold there until a core reset clears them. The counts live in the core, so
+an APB reset does not clear them, though ``STATUS`` reads 0 until the APB side
+has its first copy after the reset (below). Release 1.0 wrapped all three counts, so on
 1.0 a burst of 256 errors read as 0 and one of 260 as 4.
 
 Unused bits read 0 and ignore writes. A write to ``ID``, ``STATUS`` or
@@ -338,5 +347,20 @@ that starts within 2 ``apb_clk`` cycles after ``apb_rst_n`` is released may
 take wait states, at most 16, and then completes without error. A commit in
 that window waits behind the automatic send of the reset values. The APB side
 relies on ``core_clk`` running, at least twice as fast as ``apb_clk``, during
-an APB reset. ``STATUS`` and ``STATE`` lag the core by
-at most 24 ``apb_clk`` cycles.
+an APB reset. The bounds in ``apb_clk`` cycles assume ``core_clk`` at least
+twice as fast as ``apb_clk``. ``STATUS`` and ``STATE`` lag the core by at
+most 24 ``apb_clk`` cycles. While the core is in reset, ``STATE`` reads 0x01.
+After an APB reset, ``STATUS`` and ``STATE`` read 0 for up to 8 ``apb_clk``
+cycles after ``apb_rst_n`` is released.
+
+Releases 1.0 to 1.4 differ from this in two cases, which release 1.5 mends:
+
+- Through a core reset their ``STATE`` keeps the value from before the reset
+  until about 9 ``apb_clk`` cycles after the release, and ``STATUS``, once it
+  stops giving ``apb_pslverr``, reads the counts from before the reset for
+  about 6 more cycles before it reads 0.
+- The automatic send after an APB reset takes any register written in an
+  access whose setup falls on the second or third ``apb_clk`` edge after
+  ``apb_rst_n`` is released, and a commit at the edge of that send joins it
+  instead of waiting behind it. Firmware for those releases writes no
+  register in the first 4 ``apb_clk`` cycles after an APB reset.

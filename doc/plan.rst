@@ -160,7 +160,7 @@ Matched-filter pool and product order
 -------------------------------------
 
 The matched filter is a pool of ``MF_MACS`` complex 16 x 8 multipliers
-(accepted 3 to 6, set to 4). A pass is a stream of 367 x 2 x 4 = 2,936
+(accepted 3 to 6, set to 3). A pass is a stream of 367 x 2 x 4 = 2,936
 products taken in order, ``MF_MACS`` a cycle. Product ``p`` is chip
 ``floor(p/8)``, half ``floor(p/4) mod 2`` and antenna ``p mod 4``. Half 0 is
 the older symbol (signature chip ``16 + m mod 16``, absent for ``m mod 16`` =
@@ -245,9 +245,9 @@ At the ports, the decision edge of a symbol is the edge after which
 ``sym_valid`` is 1 with that symbol's beat. A symbol that finds the queue empty
 and ``sym_ready`` high therefore shows the decision latency at the ports.
 
-Field time at ``MF_MACS`` = 4: tap load 512, chip load 367, ranking about 50,
-and 16 passes of 734 cycles with about 70 each for the next signature and the
-drain, about 13,900 cycles against the limit of 27,000.
+Field time at ``MF_MACS`` = 3: tap load 512, chip load 367, ranking about 50,
+and 16 passes of 979 cycles with about 70 each for the next signature and the
+drain, about 17,700 cycles against the limit of 27,000.
 
 Memories
 --------
