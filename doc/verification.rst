@@ -393,11 +393,60 @@ same lengths (1,033 to 1,038 flops). The crossing bounds are 11.63 ns in
 Release 1.5
 -----------
 
-Release 1.5 is the 1.3 RTL in a square outline, with the 1.3 testbench and
-the 1.3 run list unchanged (``square/design.json``). Its synthesized netlist
-is 1.3's byte for byte, which ``make square-synthesis-same`` checks (its fault
-compares against the 1.4 synthesis and must fail), so the wrapper proofs and
-the top-level proof of 1.3 cover 1.5's netlist as well.
+Release 1.5 is the 1.3 RTL with the mend of the APB side's crossings
+(``square/rtl.patch``, in ``sic_apb_regs.sv`` alone) in a square outline. Its
+testbench is 1.3's with ``square/tb.patch``, which make applies after the 1.3
+patches to the copy under ``build/sq15/src``; the run list is 1.3's with two
+runs added (``square/design.json``). The other fifteen RTL files are 1.3's,
+so the wrapper proofs of 1.3 hold for 1.5's macro wrappers; the top-level
+proof of 1.3 against 1.2 does not cover 1.5, whose APB block differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives and checks
+   * - ``core_reset_status``
+     - a committed configuration with one code, a tap set and its two
+       fields served (``STATE`` 0x0a, ``STATUS`` 2); ``core_rst_n`` low for
+       200 ``apb_clk`` cycles; ``STATE`` read back to back through the reset,
+       each read that ends 24 cycles or more after the assertion due 0x01;
+       ``STATUS`` read back to back for 40 cycles from the release, each read
+       an ``apb_pslverr`` in the first 3 cycles or 0, and one read without
+       error due; then the set resent, two more fields and the counts from 0
+   * - ``apb_reset_write``
+     - a configuration with two codes committed; ``apb_rst_n`` low for 4
+       cycles; a write of 0x0000_ffff to ``CODE_EN`` with its setup sampled
+       at the second, then in a second case the third, ``apb_clk`` edge after
+       the release, and a write of 0x000a_0304 to ``SHIFTS``, no commit; a tap
+       set and two fields, each due one empty beat; the same after a core
+       reset of minimum length; a commit with its setup at the second edge,
+       due to complete without error, then the committed set
+
+On the 1.3 RTL both runs fail and the other eleven pass (``make
+square-bench-fault``): ``STATE`` reads 0x0a 26.8 cycles into the core
+reset, ``STATUS`` reads 2 with its setup 3.8 cycles after the release, and
+with ``CODE_EN`` written at the second or third edge each field gives 352
+symbol beats where one empty beat is due. The sign-off configuration holds two
+faults that undo each half of the mend, ``status_kept_through_core_reset`` and
+``writes_in_owed_send``, and the bench must fail on each. Seeds 1 to 25 of
+each run, half of them from a random start, passed on the mended RTL and
+failed on the 1.3 RTL, and both runs passed in four-state simulation too.
+
+Not checked by the two runs:
+
+- A glitch in ``STATE`` or ``STATUS`` shorter than the 3 ``apb_clk`` cycles
+  between reads of the testbench.
+- ``STATE`` read by read after the core reset is released; it is checked
+  once, about 30 cycles later.
+- That ``STATUS`` gives ``apb_pslverr`` through the core reset (the
+  ``core_reset`` run reads it there).
+- That a commit at the second edge after an APB reset waits behind the
+  automatic send: it completes without error either way (2 wait states on
+  the 1.3 RTL, 9 with the mend), and only the beats that follow are checked.
+- Symbols for a set mixed of the written and the reset registers; the run
+  expects empty beats, and any other beat fails it.
+- A core reset longer than the minimum in ``apb_reset_write``.
 
 - ``make square-equiv`` proves the final netlist against the synthesis.
   In R60 this proof failed, and its diagnosis named the two channel bank

@@ -37,3 +37,15 @@ max = 595658
 name = "macro_gate_writes_only"
 build = "sed -i 's/\\.enable      (cs),/.enable      (cs \\&\\& we),/' build/sq15/src/rtl/sic_sram.sv"
 fails = "bench"
+
+# The APB side's status copy left as it was through a core reset, and the send after an APB reset
+# loading the registers as written: each must fail the bench in the run of its own mend.
+[[fault]]
+name = "status_kept_through_core_reset"
+build = "sed -i 's/if (core_in_reset) begin/if (core_in_reset \\&\\& !core_in_reset) begin/' build/sq15/src/rtl/sic_apb_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "writes_in_owed_send"
+build = "sed -i 's/if (send_load & send_owed) begin/if (send_load \\& !send_load) begin/' build/sq15/src/rtl/sic_apb_regs.sv"
+fails = "bench"

@@ -1,10 +1,16 @@
 # RELEASE 1.5, THE 1.3 DESIGN IN A SQUARE OUTLINE
-# The 1.3 RTL (the 1.2 function with the macro clock gates) in a square die of 1.2's area at 12.82 ns:
-# a new floorplan, grid, clock tree, placement and route. The patched copy and its synthesis are those
-# of 1.3, made again by the rules of lp/lp.mk in a sub-make with the 1.5 build folder. Every layout
+# The 1.3 RTL (the 1.2 function with the macro clock gates) with the mend of the APB side's crossings
+# in square/rtl.patch, in a square die of 1.2's area at 12.82 ns: a new floorplan, grid, clock tree,
+# placement and route. The patched copy and its synthesis are made by the rules of lp/lp.mk in a
+# sub-make with the 1.5 build folder, which applies the 1.5 patches after those of 1.3. Every layout
 # stage runs a script of square/ or a 1.0 or 1.3 script that takes its settings from the environment;
 # no stage of 1.0 to 1.4 reads a file of square/.
 SQ_BUILD := build/sq15
+SQ_PATCHES := square/rtl.patch square/tb.patch
+# Every sub-make that builds into the 1.5 folder takes the 1.5 patches, however it is called.
+ifeq ($(LP_BUILD),$(SQ_BUILD))
+LP_PATCHES += $(SQ_PATCHES)
+endif
 SQ_MAKE = $(MAKE) LP_BUILD=$(SQ_BUILD)
 # A trial names a settings file of its own in SQUARE_TRIAL and a build folder in SQ_BUILD.
 SQUARE_TRIAL ?=
@@ -178,24 +184,32 @@ square-place: $(SQ_BUILD)/place/$(DESIGN).odb
 square-picture: $(SQ_BUILD)/place/layout.png
 
 # CHECKS
-# The 1.3 RTL and its synthesis are checked in 1.3's own run, so 1.5 first shows that its synthesized
-# netlist is that of 1.3, byte for byte. Then the final netlist against synthesis, the 1.0 checks of
-# clocks, macro offsets, feed points, scan, X-propagation and views on the 1.5 layout, the port-register
-# clock table, and 1.5's own checks: outline, floorplan and scan, the five earlier DEFs and the spares.
+# The bench of the 1.5 copy on the 1.3 RTL, where the two runs of the crossing mend must fail alone.
+# Then the final netlist against the patched RTL, the 1.0 checks of clocks, macro offsets, feed points,
+# scan, X-propagation and views on the 1.5 layout, the port-register clock table, and 1.5's own checks:
+# outline, floorplan and scan, the five earlier DEFs and the spares.
 SQ_SOURCES = $(patsubst rtl/%,$(SQ_BUILD)/src/rtl/%,$(SOURCES))
-SQ_REFERENCE_SYNTH ?= $(LP_BUILD)/synth/$(DESIGN).v
+SQ_BENCH_TB = $(patsubst tb/%,$(SQ_BUILD)/src/tb/%,$(BENCH_TB))
+SQ_MENDED_RUNS := core_reset_status apb_reset_write
 
-.PHONY: square-synthesis-same square-synthesis-same-fault square-equiv square-clock-table square-earlier-defs square-spares \
+.PHONY: square-bench-fault square-equiv square-clock-table square-earlier-defs square-spares \
   square-all-checks square-own-checks square-signoff ci-square
 
-square-synthesis-same:
-	cmp $(SQ_BUILD)/synth/$(DESIGN).v $(SQ_REFERENCE_SYNTH)
-	@echo "square-synthesis-same: pass, $(SQ_BUILD)/synth/$(DESIGN).v equals $(SQ_REFERENCE_SYNTH)"
+SQ_BENCH_FAULT_DIR := $(SQ_BUILD)/bench_fault
 
-# The 1.4 synthesis, at 11.63 ns, is the broken reference, and the comparison must fail on it.
-square-synthesis-same-fault:
-	! cmp -s $(SQ_BUILD)/synth/$(DESIGN).v $(FAST_BUILD)/synth/$(DESIGN).v
-	@echo "square-synthesis-same failed against the 1.4 synthesis"
+square-bench-fault: square-sources lp-sources
+	@mkdir -p $(SQ_BENCH_FAULT_DIR)
+	-$(MAKE) --no-print-directory bench BENCH_DIR=$(SQ_BENCH_FAULT_DIR) BENCH_RTL="$(LP_SOURCES)" BENCH_TB="$(SQ_BENCH_TB)" \
+	  BENCH_RUNS=$(SQ_BUILD)/src/tb/runs.txt > $(SQ_BENCH_FAULT_DIR)/bench.log 2>&1
+	grep -e '^pass' -e '^FAIL' $(SQ_BENCH_FAULT_DIR)/bench.log
+	@runs=$$(grep -c . $(SQ_BUILD)/src/tb/runs.txt); \
+	if [ $$(grep -c '^FAIL' $(SQ_BENCH_FAULT_DIR)/bench.log) -eq 2 ] && \
+	   $(foreach run,$(SQ_MENDED_RUNS),grep -q '^FAIL  test=$(run),' $(SQ_BENCH_FAULT_DIR)/bench.log &&) \
+	   [ $$(grep -c '^pass' $(SQ_BENCH_FAULT_DIR)/bench.log) -eq $$((runs - 2)) ]; then \
+	  echo "square-bench-fault: pass, the runs $(SQ_MENDED_RUNS) fail on the 1.3 RTL and the other $$((runs - 2)) pass"; \
+	else \
+	  echo "square-bench-fault: FAIL, the runs $(SQ_MENDED_RUNS) did not fail alone on the 1.3 RTL"; exit 1; \
+	fi
 
 square-equiv: square-gds
 	$(MAKE) equiv EQUIV_ODB=$(SQ_BUILD)/final/$(DESIGN).odb EQUIV_SYNTH=$(SQ_BUILD)/synth EQUIV_DIR=$(SQ_BUILD)/equiv \
@@ -215,7 +229,7 @@ square-own-checks: square-checks square-earlier-defs square-spares
 
 square-all-checks: square-views
 	status=0; \
-	$(MAKE) -k square-synthesis-same square-synthesis-same-fault square-equiv square-clock-table square-own-checks || status=1; \
+	$(MAKE) -k square-bench-fault square-equiv square-clock-table square-own-checks || status=1; \
 	$(SQ_SUBMAKE) $(SQ_DONE_OLD) SCAN_UNCHAINED=spare_ -k clocks clock-offsets clock-offsets-fault feed-points-fault scan-shift \
 	  scan-shift-fault xcheck xcheck-fault views-check views-check-fault || status=1; \
 	exit $$status
@@ -224,9 +238,13 @@ square-signoff: square-gds square-views
 	signoff run signoff/$(DESIGN)-square.toml $(SIGNOFF_OPTIONS)
 
 # CI
-# The outline and the floorplan and scan check on the 1.5 placement, and the early check of the 1.5
-# level on its floorplan with taps and grid. The bench of the 1.3 RTL already runs in CI.
+# The 1.5 configuration's lock, design and bench checks on the patched copy, the failure of the mended
+# runs on the 1.3 RTL, the outline and the floorplan and scan check on the 1.5 placement, and the early
+# check of the 1.5 level on its floorplan with taps and grid.
 ci-square:
+	$(MAKE) square-sources
+	signoff run signoff/$(DESIGN)-square.toml --only lock,design,bench --out build/signoff-ci-square
+	$(MAKE) square-bench-fault
 	$(MAKE) square-place
 	$(MAKE) square-checks SQ_CHECK_DEF=$(SQ_BUILD)/place/$(DESIGN).def SQ_CHECK_DB=$(SQ_BUILD)/place/$(DESIGN).odb \
 	  SQ_CHECK_DIR=$(SQ_BUILD)/checks/place
