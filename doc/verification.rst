@@ -396,15 +396,16 @@ Release 1.5
 Release 1.5 is the 1.3 RTL with the mend of the APB side's crossings
 (``square/rtl.patch``, in ``sic_apb_regs.sv`` alone) in a square outline. Its
 testbench is 1.3's with ``square/tb.patch``, which make applies after the 1.3
-patches to the copy under ``build/sq15/src``; the run list is 1.3's with two
-runs added (``square/design.json``). The other fifteen RTL files are 1.3's,
+patches to the copy under ``build/sq15/src``; the run list is 1.3's with one
+run added, ``crossing_resets`` (``square/design.json``), which runs the two
+tests below one after the other, since the sign-off takes at most 12 runs. The other fifteen RTL files are 1.3's,
 so the wrapper proofs of 1.3 hold for 1.5's macro wrappers; the top-level
 proof of 1.3 against 1.2 does not cover 1.5, whose APB block differs.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - test (task of ``crossing_resets``)
      - what it drives and checks
    * - ``core_reset_status``
      - a committed configuration with one code, a tap set and its two
@@ -423,17 +424,20 @@ proof of 1.3 against 1.2 does not cover 1.5, whose APB block differs.
        reset of minimum length; a commit with its setup at the second edge,
        due to complete without error, then the committed set
 
-On the 1.3 RTL both runs fail and the other eleven pass (``make
-square-bench-fault``): ``STATE`` reads 0x0a 26.8 cycles into the core
+On the 1.3 RTL the run fails in both tests and the other eleven runs pass
+(``make square-bench-fault``, which also reads both failures in the run's
+log): ``STATE`` reads 0x0a 26.8 cycles into the core
 reset, ``STATUS`` reads 2 with its setup 3.8 cycles after the release, and
 with ``CODE_EN`` written at the second or third edge each field gives 352
 symbol beats where one empty beat is due. The sign-off configuration holds two
 faults that undo each half of the mend, ``status_kept_through_core_reset`` and
 ``writes_in_owed_send``, and the bench must fail on each. Seeds 1 to 25 of
-each run, half of them from a random start, passed on the mended RTL and
-failed on the 1.3 RTL, and both runs passed in four-state simulation too.
+each test, half of them from a random start, passed on the mended RTL and
+failed on the 1.3 RTL, and both tests passed in four-state simulation too;
+the joined run passed at seeds 12 and 21 to 23 and failed on the 1.3 RTL at
+each.
 
-Not checked by the two runs:
+Not checked by the two tests:
 
 - A glitch in ``STATE`` or ``STATUS`` shorter than the 3 ``apb_clk`` cycles
   between reads of the testbench.

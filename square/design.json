@@ -67,8 +67,7 @@
       "+test=reset_min +seed=9 +verilator+rand+reset+2",
       "+test=saturate +seed=10",
       "+test=pairing +seed=11 +verilator+rand+reset+2",
-      "+test=core_reset_status +seed=12",
-      "+test=apb_reset_write +seed=13"
+      "+test=crossing_resets +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -184,13 +184,14 @@ square-place: $(SQ_BUILD)/place/$(DESIGN).odb
 square-picture: $(SQ_BUILD)/place/layout.png
 
 # CHECKS
-# The bench of the 1.5 copy on the 1.3 RTL, where the two runs of the crossing mend must fail alone.
-# Then the final netlist against the patched RTL, the 1.0 checks of clocks, macro offsets, feed points,
-# scan, X-propagation and views on the 1.5 layout, the port-register clock table, and 1.5's own checks:
+# The bench of the 1.5 copy on the 1.3 RTL, where the run of the crossing mend must fail alone, on both
+# of its halves: the status copy through a core reset and the send after an APB reset. Then the final
+# netlist against the patched RTL, the 1.0 checks of clocks, macro offsets, feed points, scan,
+# X-propagation and views on the 1.5 layout, the port-register clock table, and 1.5's own checks:
 # outline, floorplan and scan, the five earlier DEFs and the spares.
 SQ_SOURCES = $(patsubst rtl/%,$(SQ_BUILD)/src/rtl/%,$(SOURCES))
 SQ_BENCH_TB = $(patsubst tb/%,$(SQ_BUILD)/src/tb/%,$(BENCH_TB))
-SQ_MENDED_RUNS := core_reset_status apb_reset_write
+SQ_MENDED_RUN := crossing_resets
 
 .PHONY: square-bench-fault square-equiv square-clock-table square-earlier-defs square-spares \
   square-all-checks square-own-checks square-signoff ci-square
@@ -203,12 +204,14 @@ square-bench-fault: square-sources lp-sources
 	  BENCH_RUNS=$(SQ_BUILD)/src/tb/runs.txt > $(SQ_BENCH_FAULT_DIR)/bench.log 2>&1
 	grep -e '^pass' -e '^FAIL' $(SQ_BENCH_FAULT_DIR)/bench.log
 	@runs=$$(grep -c . $(SQ_BUILD)/src/tb/runs.txt); \
-	if [ $$(grep -c '^FAIL' $(SQ_BENCH_FAULT_DIR)/bench.log) -eq 2 ] && \
-	   $(foreach run,$(SQ_MENDED_RUNS),grep -q '^FAIL  test=$(run),' $(SQ_BENCH_FAULT_DIR)/bench.log &&) \
-	   [ $$(grep -c '^pass' $(SQ_BENCH_FAULT_DIR)/bench.log) -eq $$((runs - 2)) ]; then \
-	  echo "square-bench-fault: pass, the runs $(SQ_MENDED_RUNS) fail on the 1.3 RTL and the other $$((runs - 2)) pass"; \
+	log=$$(ls $(SQ_BENCH_FAULT_DIR)/verilator/test=$(SQ_MENDED_RUN),*.log 2>/dev/null | head -1); \
+	if [ $$(grep -c '^FAIL' $(SQ_BENCH_FAULT_DIR)/bench.log) -eq 1 ] && grep -q '^FAIL  test=$(SQ_MENDED_RUN),' $(SQ_BENCH_FAULT_DIR)/bench.log && \
+	   [ $$(grep -c '^pass' $(SQ_BENCH_FAULT_DIR)/bench.log) -eq $$((runs - 1)) ] && [ -n "$$log" ] && \
+	   grep -q -e '^BENCH FAIL .*: STATE reads .* into the core reset' -e '^BENCH FAIL .*: STATUS read with its setup' "$$log" && \
+	   grep -q '^BENCH FAIL .*: CODE_EN written at APB edge' "$$log"; then \
+	  echo "square-bench-fault: pass, the run $(SQ_MENDED_RUN) fails on the 1.3 RTL in both halves and the other $$((runs - 1)) pass"; \
 	else \
-	  echo "square-bench-fault: FAIL, the runs $(SQ_MENDED_RUNS) did not fail alone on the 1.3 RTL"; exit 1; \
+	  echo "square-bench-fault: FAIL, the run $(SQ_MENDED_RUN) did not fail alone and in both halves on the 1.3 RTL"; exit 1; \
 	fi
 
 square-equiv: square-gds
