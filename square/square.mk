@@ -1,10 +1,12 @@
 # RELEASE 1.5, THE 1.3 DESIGN IN A SQUARE OUTLINE
-# The 1.3 RTL (the 1.2 function with the macro clock gates) with the mend of the APB side's crossings
-# in square/rtl.patch, in a square die of 1.2's area at 12.82 ns: a new floorplan, grid, clock tree,
-# placement and route. The patched copy and its synthesis are made by the rules of lp/lp.mk in a
-# sub-make with the 1.5 build folder, which applies the 1.5 patches after those of 1.3. Every layout
-# stage runs a script of square/ or a 1.0 or 1.3 script that takes its settings from the environment;
-# no stage of 1.0 to 1.4 reads a file of square/.
+# The 1.3 RTL (the 1.2 function with the macro clock gates) in a square die of 1.2's area at 12.82 ns:
+# a new floorplan, grid, clock tree, placement and route, built in the base folder. The release
+# folder takes the mend of the APB side's crossings (square/rtl.patch) as an ECO on that layout: the
+# changed registers' cones of the patched synthesis go into a copy of the base database, as in the 1.1
+# ECO. The patched copies and their syntheses are made by the rules of lp/lp.mk in sub-makes with the
+# 1.5 folders; only the release folder takes the 1.5 patches. Every layout stage runs a script of
+# square/ or eco/, or a 1.0 or 1.3 script that takes its settings from the environment; no stage of
+# 1.0 to 1.4 reads a file of square/.
 SQ_BUILD := build/sq15
 SQ_PATCHES := square/rtl.patch square/tb.patch
 # Every sub-make that builds into the 1.5 folder takes the 1.5 patches, however it is called.
@@ -12,8 +14,13 @@ ifeq ($(LP_BUILD),$(SQ_BUILD))
 LP_PATCHES += $(SQ_PATCHES)
 endif
 SQ_MAKE = $(MAKE) LP_BUILD=$(SQ_BUILD)
+# With SQ_MEND at 1 the folder's final layout is the ECO on the base layout; at 0 the folder holds
+# the layout stages themselves, as the base folder and a trial of the layout flow do.
+SQ_MEND ?= 1
+SQ_BASE := $(SQ_BUILD)base
 # A trial names a settings file of its own in SQUARE_TRIAL and a build folder in SQ_BUILD.
 SQUARE_TRIAL ?=
+SQ_BASE_MAKE = $(MAKE) SQ_BUILD=$(SQ_BASE) SQ_PATCHES= SQ_MEND=0 SQUARE_TRIAL=$(SQUARE_TRIAL)
 SQ_ENV = $(FLOW_ENV) BUILD=$(SQ_BUILD) SQUARE_TRIAL=$(SQUARE_TRIAL)
 sq_pnr = $(SQ_ENV) $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
 SQ_COMMON = flow/setup.tcl flow/wire_rc.tcl $(ROUTER_OPTIONS) square/settings.tcl $(SQUARE_TRIAL)
@@ -28,6 +35,8 @@ square-synth:
 ifeq ($(filter $(SQ_BUILD),$(BUILD) $(LP_BUILD)),)
 
 $(SQ_BUILD)/synth/$(DESIGN).v: square-synth
+
+ifeq ($(SQ_MEND),0)
 
 # FLOORPLAN AND GRID
 $(SQ_BUILD)/stamps/floorplan.md5: $(SQ_BUILD)/synth/$(DESIGN).v $(SQ_COMMON) square/floorplan.tcl square/pin_order.txt flow/scan.tcl \
@@ -164,12 +173,85 @@ SQ_DONE_OLD = $(SQ_FINAL_OLD) $(foreach file,def odb,-o $(SQ_BUILD)/final/$(DESI
 $(SQ_BUILD)/final/$(DESIGN).def: $(SQ_BUILD)/eco/$(DESIGN).odb
 	$(SQ_SUBMAKE) $(SQ_FINAL_OLD) $@
 
+else
+
+# THE MEND AS AN ECO ON THE BASE LAYOUT
+# The base layout is the square flow on the 1.3 RTL, in a sub-make with its own folder. The changed
+# registers (square/registers.txt, all of the APB block) take their cones from the patched synthesis;
+# every cell of the base layout keeps its size and place, the new gates are legalized round them, the
+# touched nets are routed again, and one repair round in each mode and the fill follow, as in 1.1.
+SQ_START := $(SQ_BASE)/final/$(DESIGN).odb
+SQ_MEND_DIR := $(SQ_BUILD)/mend
+sq_eco = $(SQ_ENV) FUNC_SDC=constraints/func.sdc $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+
+.PHONY: square-base
+square-base:
+	$(SQ_BASE_MAKE) square-final
+
+$(SQ_START) $(SQ_BASE)/synth/registers.tsv: square-base
+$(SQ_BUILD)/synth/registers.tsv: $(SQ_BUILD)/synth/$(DESIGN).v
+
+$(SQ_MEND_DIR)/logic/cones.json: $(SQ_BUILD)/synth/$(DESIGN).v $(SQ_BUILD)/synth/registers.tsv $(SQ_BASE)/synth/registers.tsv \
+  eco/cone_transfer.py square/registers.txt
+	@mkdir -p $(@D)
+	python3 eco/cone_transfer.py --netlist $(SQ_BUILD)/synth/$(DESIGN).v --new-registers $(SQ_BUILD)/synth/registers.tsv \
+	  --old-registers $(SQ_BASE)/synth/registers.tsv --liberty $(SLOW_LIB) $(MACRO_LIB) --changed square/registers.txt \
+	  --out $@ > $(@D)/cones.log || { cat $(@D)/cones.log; exit 1; }
+	head -4 $(@D)/cones.log
+
+$(SQ_MEND_DIR)/stamps/logic.md5: $(SQ_MEND_DIR)/logic/cones.json $(SQ_START) flow/setup.tcl eco/common.tcl eco/logic.tcl FORCE
+	$(stamp)
+
+$(SQ_MEND_DIR)/logic/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/logic.md5
+	ECO_START=$(SQ_START) ECO_CONES=$(SQ_MEND_DIR)/logic/cones.tcl ECO_STAGE=$(@D) $(call sq_eco,eco/logic.tcl,$(@D)/logic.log)
+	cat $(@D)/figures.txt
+
+$(SQ_MEND_DIR)/stamps/route.md5: $(SQ_MEND_DIR)/logic/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/route.tcl FORCE
+	$(stamp)
+
+$(SQ_MEND_DIR)/route/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/route.md5
+	@mkdir -p $(@D)
+	ECO_FROM=$(SQ_MEND_DIR)/logic/$(DESIGN).odb ECO_START_CELLS=$(SQ_MEND_DIR)/logic/start_cells.txt ECO_STAGE=$(@D) \
+	  $(call sq_eco,eco/route.tcl,$(@D)/route.log)
+	cat $(@D)/figures.txt
+
+$(SQ_MEND_DIR)/stamps/repair_func.md5: $(SQ_MEND_DIR)/route/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/repair.tcl \
+  constraints/func.sdc FORCE
+	$(stamp)
+
+$(SQ_MEND_DIR)/repair_func/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/repair_func.md5
+	@mkdir -p $(@D)
+	ECO_FROM=$(SQ_MEND_DIR)/route/$(DESIGN).odb ECO_SDC=constraints/func.sdc ECO_START_CELLS=$(SQ_MEND_DIR)/logic/start_cells.txt \
+	  ECO_STAGE=$(@D) $(call sq_eco,eco/repair.tcl,$(@D)/repair.log)
+	cat $(@D)/figures.txt
+
+$(SQ_MEND_DIR)/stamps/repair_shift.md5: $(SQ_MEND_DIR)/repair_func/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl \
+  eco/repair.tcl constraints/shift.sdc FORCE
+	$(stamp)
+
+$(SQ_MEND_DIR)/repair_shift/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/repair_shift.md5
+	@mkdir -p $(@D)
+	ECO_FROM=$(SQ_MEND_DIR)/repair_func/$(DESIGN).odb ECO_SDC=constraints/shift.sdc ECO_START_CELLS=$(SQ_MEND_DIR)/logic/start_cells.txt \
+	  ECO_STAGE=$(@D) $(call sq_eco,eco/repair.tcl,$(@D)/repair.log)
+	cat $(@D)/figures.txt
+
+$(SQ_MEND_DIR)/stamps/finish.md5: $(SQ_MEND_DIR)/repair_shift/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/finish.tcl FORCE
+	$(stamp)
+
+$(SQ_BUILD)/final/$(DESIGN).def $(SQ_BUILD)/final/$(DESIGN).odb &: $(SQ_MEND_DIR)/stamps/finish.md5
+	@mkdir -p $(@D)
+	ECO_FROM=$(SQ_MEND_DIR)/repair_shift/$(DESIGN).odb ECO_STAGE=$(@D) $(call sq_eco,eco/finish.tcl,$(@D)/finish.log)
+	cat $(@D)/figures.txt
+
+SQ_SUBMAKE = $(MAKE) BUILD=$(SQ_BUILD) SOURCES="$(patsubst rtl/%,$(SQ_BUILD)/src/rtl/%,$(SOURCES))" CHECKS_DIR=$(SQ_BUILD)/checks \
+  SYNTH_CLOCK_GATING=0
+SQ_FINAL_OLD = -o $(SQ_BUILD)/eco/$(DESIGN).odb -o $(SQ_BUILD)/place/$(DESIGN).odb -o $(SQ_BUILD)/grid/$(DESIGN).odb
+SQ_DONE_OLD = $(SQ_FINAL_OLD) $(foreach file,def odb,-o $(SQ_BUILD)/final/$(DESIGN).$(file))
+
+endif
 endif
 
 .PHONY: square-cts square-route square-eco square-final square-gds square-views
-square-cts: $(SQ_BUILD)/cts/$(DESIGN).odb
-square-route: $(SQ_BUILD)/route/$(DESIGN).odb
-square-eco: $(SQ_BUILD)/eco/$(DESIGN).odb
 square-final: $(SQ_BUILD)/final/$(DESIGN).def
 
 square-gds: square-final
@@ -178,22 +260,32 @@ square-gds: square-final
 square-views: square-gds
 	$(SQ_SUBMAKE) $(SQ_DONE_OLD) views
 
+ifeq ($(SQ_MEND),0)
 square-floorplan: $(SQ_BUILD)/floorplan/$(DESIGN).odb
 square-grid: $(SQ_BUILD)/grid/$(DESIGN).odb
 square-place: $(SQ_BUILD)/place/$(DESIGN).odb
 square-picture: $(SQ_BUILD)/place/layout.png
+square-cts: $(SQ_BUILD)/cts/$(DESIGN).odb
+square-route: $(SQ_BUILD)/route/$(DESIGN).odb
+square-eco: $(SQ_BUILD)/eco/$(DESIGN).odb
+else
+# The layout stages are those of the base folder.
+square-floorplan square-grid square-place square-picture square-cts square-route square-eco:
+	$(SQ_BASE_MAKE) $@
+endif
 
 # CHECKS
 # The bench of the 1.5 copy on the 1.3 RTL, where the run of the crossing mend must fail alone, on both
 # of its halves: the status copy through a core reset and the send after an APB reset. Then the final
 # netlist against the patched RTL, the 1.0 checks of clocks, macro offsets, feed points, scan,
 # X-propagation and views on the 1.5 layout, the port-register clock table, and 1.5's own checks:
-# outline, floorplan and scan, the five earlier DEFs and the spares.
+# outline, floorplan and scan, the five earlier DEFs with the base layout's (R68's), the spares and
+# the locality of the mend.
 SQ_SOURCES = $(patsubst rtl/%,$(SQ_BUILD)/src/rtl/%,$(SOURCES))
 SQ_BENCH_TB = $(patsubst tb/%,$(SQ_BUILD)/src/tb/%,$(BENCH_TB))
 SQ_MENDED_RUN := crossing_resets
 
-.PHONY: square-bench-fault square-equiv square-clock-table square-earlier-defs square-spares \
+.PHONY: square-locality square-locality-fault square-bench-fault square-equiv square-clock-table square-earlier-defs square-spares \
   square-all-checks square-own-checks square-signoff ci-square
 
 SQ_BENCH_FAULT_DIR := $(SQ_BUILD)/bench_fault
@@ -222,13 +314,34 @@ square-clock-table:
 	$(MAKE) LP_BUILD=$(SQ_BUILD) $(SQ_DONE_OLD) LP_TABLE_ORIGIN="the release 1.5 final DEF" lp-clock-table
 
 square-earlier-defs:
-	$(MAKE) LP_BUILD=$(SQ_BUILD) LP_EARLIER_SUMS=square/earlier_defs.md5 LP_EARLIER_RELEASES="flow eco11 eco12 lp13 fast14" \
+	$(MAKE) LP_BUILD=$(SQ_BUILD) LP_EARLIER_SUMS=square/earlier_defs.md5 LP_EARLIER_RELEASES="flow eco11 eco12 lp13 fast14 sq15base" \
 	  lp-earlier-defs lp-earlier-defs-fault
 
 square-spares:
 	$(MAKE) FAST_SPARE_DEF=$(SQ_BUILD)/final/$(DESIGN).def FAST_CHECK_DIR=$(SQ_BUILD)/checks fast-spares fast-spares-fault
 
-square-own-checks: square-checks square-earlier-defs square-spares
+# Every net whose wires the mend changed passes within 150 um of a cell that it added or removed. The
+# broken copy moves one wire of a tap input, in the north channel, far from the APB block.
+SQ_LOCALITY_FAULT_NET := tap_data[0]
+
+square-locality: eco/locality.py
+	python3 eco/locality.py $(SQ_BASE)/final/$(DESIGN).def $(SQ_BUILD)/final/$(DESIGN).def --distance-um $(ECO_LOCALITY_UM)
+
+square-locality-fault: eco/locality.py
+	@mkdir -p $(SQ_BUILD)/locality_fault
+	awk -v name='$(SQ_LOCALITY_FAULT_NET)' 'inside && $$1 == "+" && $$2 == "ROUTED" && $$4 == "(" { $$5 += 460; inside = 0 } \
+	  /^NETS / { nets = 1 } nets && $$1 == "-" && $$2 == name { inside = 1 } { print }' $(SQ_BUILD)/final/$(DESIGN).def \
+	  > $(SQ_BUILD)/locality_fault/moved.def
+	! cmp -s $(SQ_BUILD)/final/$(DESIGN).def $(SQ_BUILD)/locality_fault/moved.def
+	@python3 eco/locality.py $(SQ_BASE)/final/$(DESIGN).def $(SQ_BUILD)/locality_fault/moved.def --distance-um $(ECO_LOCALITY_UM) \
+	  > $(SQ_BUILD)/locality_fault/locality.log; code=$$?; tail -3 $(SQ_BUILD)/locality_fault/locality.log; \
+	if [ $$code -eq 1 ] && grep -q '^  far $(SQ_LOCALITY_FAULT_NET) ' $(SQ_BUILD)/locality_fault/locality.log; then \
+	  echo "square-locality-fault: pass, the moved wire of $(SQ_LOCALITY_FAULT_NET) was caught"; \
+	else \
+	  echo "square-locality-fault: FAIL, the moved wire of $(SQ_LOCALITY_FAULT_NET) was not caught"; exit 1; \
+	fi
+
+square-own-checks: square-checks square-earlier-defs square-spares square-locality square-locality-fault
 
 square-all-checks: square-views
 	status=0; \
@@ -242,13 +355,13 @@ square-signoff: square-gds square-views
 
 # CI
 # The 1.5 configuration's lock, design and bench checks on the patched copy, the failure of the mended
-# runs on the 1.3 RTL, the outline and the floorplan and scan check on the 1.5 placement, and the early
-# check of the 1.5 level on its floorplan with taps and grid.
+# run on the 1.3 RTL, the outline and the floorplan and scan check on the base placement, and the early
+# check of the 1.5 level on the base floorplan with taps and grid.
 ci-square:
 	$(MAKE) square-sources
 	signoff run signoff/$(DESIGN)-square.toml --only lock,design,bench --out build/signoff-ci-square
 	$(MAKE) square-bench-fault
 	$(MAKE) square-place
-	$(MAKE) square-checks SQ_CHECK_DEF=$(SQ_BUILD)/place/$(DESIGN).def SQ_CHECK_DB=$(SQ_BUILD)/place/$(DESIGN).odb \
+	$(MAKE) square-checks SQ_CHECK_DEF=$(SQ_BASE)/place/$(DESIGN).def SQ_CHECK_DB=$(SQ_BASE)/place/$(DESIGN).odb \
 	  SQ_CHECK_DIR=$(SQ_BUILD)/checks/place
-	signoff run signoff/$(DESIGN)-square.toml --early $(SQ_BUILD)/grid/$(DESIGN).def --out build/signoff-early-square
+	signoff run signoff/$(DESIGN)-square.toml --early $(SQ_BASE)/grid/$(DESIGN).def --out build/signoff-early-square
