@@ -691,7 +691,12 @@ floorplan without a 1.17:1 slot. The die is 3,743 sites by 633 rows, 1,721.78
 x 1,721.76 um (2,964,492 um2, 0.020% below 1.2's 2,965,074 um2). The ring
 between die and core is 1.2's, so the core is 1,701.54 x 1,700.00 um. The
 macros, the 1.3 synthesis and the limits are unchanged, and the floorplan,
-grid, tree, placement and route are new (``square/``).
+grid, tree, placement and route are new (``square/``). The release layout is
+that layout with the mend of the APB side's crossings added by an ECO
+(``square/rtl.patch``): the cones of the 260 changed APB registers go in
+beside the placed cells, every other cell keeps its size and place, and only
+the touched nets are routed again. The figures of this section are those of
+the layout without the mend unless they say otherwise.
 
 Arrangements
 ~~~~~~~~~~~~

@@ -547,9 +547,12 @@ Release 1.5
 -----------
 
 Release 1.5 is the 1.3 design in a square slot of 1.2's area, for a chip
-floorplan that has no 1.17:1 slot. Its ports, registers, latencies and
-``ID`` (0x5349_4312) behave exactly as 1.2's in ``func``, cycle for cycle,
-since it takes the 1.3 RTL and the 1.3 synthesis unchanged. The port budgets,
+floorplan that has no 1.17:1 slot, with the mend of the APB side's crossings
+(PRATTLE-SIC interface, APB). Its ports, registers, latencies and ``ID``
+(0x5349_4312) behave as 1.2's in ``func``, cycle for cycle, except that
+``STATE`` and ``STATUS`` show the core's reset state while the core is in
+reset and that the automatic send after an APB reset carries the reset
+values; firmware cannot tell 1.5 from 1.2 by ``ID``. The port budgets,
 clocks and modes are 1.2's. The slot, the pin positions, the power joins and
 the clock insertion are new, and the chip's floorplan takes them from this
 section and from the hand-off views in ``build/sq15/views`` (``make

@@ -452,8 +452,8 @@ Not checked by the two tests:
   expects empty beats, and any other beat fails it.
 - A core reset longer than the minimum in ``apb_reset_write``.
 
-- ``make square-equiv`` proves the final netlist against the synthesis.
-  In R60 this proof failed, and its diagnosis named the two channel bank
+- ``make square-equiv`` proves the final netlist, with the mend's ECO,
+  against the synthesis of the patched RTL. In R60 this proof failed, and its diagnosis named the two channel bank
   clock gates that the tree stage had moved behind another clock gate. The
   workload of the sign-off's power check had failed on the same netlist, with
   every symbol zero.
@@ -461,8 +461,10 @@ Not checked by the two tests:
   floorplan on the 1.5 layout (clocks, clock offsets, feed points, scan
   shift, four-state reset, views), the port-register clock table, and 1.5's
   own checks: the outline, the floorplan and scan check, the five earlier
-  final DEFs against R54's sums and the spare set against 1.1's. Each has a
-  fault target that must fail. The 1.2 slot check (``make macro-slots``)
+  final DEFs against R54's sums and the base layout's against R68's, the
+  spare set against 1.1's, and the locality of the mend (every net whose
+  wires changed passes within 150 um of a cell that the ECO added or
+  removed). Each has a fault target that must fail. The 1.2 slot check (``make macro-slots``)
   does not run on 1.5, whose slots are its own.
 - The floorplan and scan check traces each chain through buffers, inverters,
   the inverting buffers that repair inserts and hold delay cells. Before it
