@@ -464,7 +464,11 @@ Not checked by the two tests:
   final DEFs against R54's sums and the base layout's against R68's, the
   spare set against 1.1's, and the locality of the mend (every net whose
   wires changed passes within 150 um of a cell that the ECO added or
-  removed). Each has a fault target that must fail. The 1.2 slot check (``make macro-slots``)
+  removed). Each has a fault target that must fail. The locality check
+  fails on the 1.5 layout (116 of 858 changed nets only farther than
+  150 um, up to 385.7 um, R71), and so does its fault target, because the
+  repair rounds change cells across the die and one lies within 150 um of
+  the moved tap wire; both stay in ``make square-all-checks`` as misses. The 1.2 slot check (``make macro-slots``)
   does not run on 1.5, whose slots are its own.
 - The floorplan and scan check traces each chain through buffers, inverters,
   the inverting buffers that repair inserts and hold delay cells. Before it
