@@ -223,34 +223,114 @@ include the distortion of the chip's own tree. The residual macros give read
 data after the falling edge, and the block's constraints allow 0.26 ns for a
 late falling edge and nothing more.
 
-The port budgets count from the mean clock arrival at the block's port
-registers. The chip must therefore clock each neighbour's registers that
-much later than the block's clock pin. The sign-off's clock check on the
-release 1.1 layout (run R29) measured these insertion delays, with the
-largest offset of any port register from the mean. On release 1.0 (R19)
-``core_clk`` arrived 17 ps later at ``ss_100C_1v60`` and 7 to 10 ps later at
-the other corners, ``apb_clk`` 1 to 2 ps earlier, with the same offsets to
-within 2 ps.
+The port budgets count from the sign-off's mean clock arrival over all the
+block's rising-edge registers on that clock (the constraints set every port
+delay against it, with the register nearest that mean as the reference), not
+from the clock pin and not from the mean of the port registers alone. The
+chip must therefore clock each neighbour's registers that much later than
+the block's clock pin. The table gives that mean for each release, clock,
+mode and corner, from the sign-off of the released layout (run R70), with
+the largest offset of any port register from it. It is written by
+``doc/clock_arrival_table.py`` from the sign-off reports.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock, mode
+   * - release
+     - clock, mode (port registers)
      - ``ss_100C_1v60``
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
-   * - ``core_clk``, ``func`` (364 port registers)
-     - 5.071 ns, 0.359 ns
-     - 2.796 ns, 0.213 ns
-     - 1.845 ns, 0.136 ns
-   * - ``apb_clk``, ``func`` (222 port registers)
-     - 2.471 ns, 0.099 ns
-     - 1.386 ns, 0.056 ns
-     - 0.918 ns, 0.033 ns
-   * - ``core_clk``, ``shift`` (588 port registers)
-     - 5.069 ns, 0.361 ns
-     - 2.796 ns, 0.213 ns
-     - 1.845 ns, 0.136 ns
+   * - 1.0
+     - ``core_clk``, ``func`` (364)
+     - 5,087.9 ps, 359.6 ps
+     - 2,806.3 ps, 213.4 ps
+     - 1,852.3 ps, 136.4 ps
+   * -
+     - ``apb_clk``, ``func`` (222)
+     - 2,468.7 ps, 97.8 ps
+     - 1,384.7 ps, 55.9 ps
+     - 917.3 ps, 32.4 ps
+   * -
+     - ``core_clk``, ``shift`` (588)
+     - 5,086.3 ps, 361.2 ps
+     - 2,806.4 ps, 213.3 ps
+     - 1,852.5 ps, 136.2 ps
+   * - 1.1
+     - ``core_clk``, ``func`` (364)
+     - 5,070.5 ps, 359.2 ps
+     - 2,796.2 ps, 213.1 ps
+     - 1,844.7 ps, 136.2 ps
+   * -
+     - ``apb_clk``, ``func`` (222)
+     - 2,471.2 ps, 99.2 ps
+     - 1,386.3 ps, 56.4 ps
+     - 918.3 ps, 32.7 ps
+   * -
+     - ``core_clk``, ``shift`` (588)
+     - 5,068.9 ps, 360.8 ps
+     - 2,796.3 ps, 212.9 ps
+     - 1,845.0 ps, 136.0 ps
+   * - 1.2
+     - ``core_clk``, ``func`` (364)
+     - 5,070.5 ps, 359.2 ps
+     - 2,796.2 ps, 213.1 ps
+     - 1,844.7 ps, 136.2 ps
+   * -
+     - ``apb_clk``, ``func`` (222)
+     - 2,474.3 ps, 96.1 ps
+     - 1,388.2 ps, 54.5 ps
+     - 919.5 ps, 31.6 ps
+   * -
+     - ``core_clk``, ``shift`` (588)
+     - 5,069.0 ps, 360.7 ps
+     - 2,796.4 ps, 212.9 ps
+     - 1,845.0 ps, 135.9 ps
+   * - 1.3
+     - ``core_clk``, ``func`` (376)
+     - 5,059.2 ps, 315.4 ps
+     - 2,795.3 ps, 186.4 ps
+     - 1,848.8 ps, 118.5 ps
+   * -
+     - ``apb_clk``, ``func`` (222)
+     - 2,487.7 ps, 34.2 ps
+     - 1,378.9 ps, 21.4 ps
+     - 911.3 ps, 12.4 ps
+   * -
+     - ``core_clk``, ``shift`` (600)
+     - 5,058.9 ps, 315.6 ps
+     - 2,795.6 ps, 186.1 ps
+     - 1,848.9 ps, 118.3 ps
+   * - 1.4
+     - ``core_clk``, ``func`` (376)
+     - 5,096.9 ps, 338.7 ps
+     - 2,811.3 ps, 197.4 ps
+     - 1,857.8 ps, 124.2 ps
+   * -
+     - ``apb_clk``, ``func`` (221)
+     - 2,468.3 ps, 40.1 ps
+     - 1,387.0 ps, 24.9 ps
+     - 923.8 ps, 24.0 ps
+   * -
+     - ``core_clk``, ``shift`` (599)
+     - 5,095.3 ps, 340.3 ps
+     - 2,811.5 ps, 197.2 ps
+     - 1,858.2 ps, 123.8 ps
+   * - 1.5
+     - ``core_clk``, ``func`` (376)
+     - 5,698.0 ps, 377.6 ps
+     - 3,145.6 ps, 185.8 ps
+     - 2,067.0 ps, 101.5 ps
+   * -
+     - ``apb_clk``, ``func`` (221)
+     - 2,068.5 ps, 90.8 ps
+     - 1,158.7 ps, 58.5 ps
+     - 755.3 ps, 43.6 ps
+   * -
+     - ``core_clk``, ``shift`` (598)
+     - 5,700.0 ps, 375.7 ps
+     - 3,147.2 ps, 184.1 ps
+     - 2,067.8 ps, 100.7 ps
 
 ``apb_clk`` is asynchronous to ``core_clk``. Every crossing inside the block
 goes through a two-flop synchronizer or a four-phase handshake, so the chip
@@ -451,8 +531,9 @@ three slots in place of 1.2 with no change to pins or power joins.
        - -10.3, -15.8, -10.7
        - 300.7 (372.4), 172.2 (205.0), 110.3 (128.3)
 
-  The chip can time its neighbours, its APB fabric and its scan paths
-  against 1.2's insertion, with 20 ps more uncertainty on the mean.
+  These figures show the tree keeping 1.2's insertion at the port
+  registers; the chip clocks the neighbours, the APB fabric and the scan
+  paths of a 1.3 instance by the 1.3 rows of the table in Clocks.
 - The scan chains are stitched again on the new placement. They stay eight
   and balanced, but ``scan_out`` differs from 1.2 in ``shift``, so the chip
   generates its scan patterns again for 1.3.
@@ -492,8 +573,9 @@ keeps 6.53 ns on the west edge, 5.83 ns on the north and 5.23 ns on the east.
 ``apb_clk`` stays at 40 ns and ``shift`` at 50 ns.
 
 - The clock tree is 1.2's, cell for cell, as in 1.3, with two cells resized
-  after routing (R53). The clock table above holds for 1.4 (``make
-  lp-clock-table-check`` on the 1.4 final layout, R54):
+  after routing (R53). The port registers keep 1.2's insertion (``make
+  lp-clock-table-check`` on the 1.4 final layout, R54, below); the chip clocks
+  the neighbours of a 1.4 instance by the 1.4 rows of the table in Clocks:
 
   .. list-table::
      :header-rows: 1
@@ -599,10 +681,11 @@ square-views``).
   edges, at x = 10.92 and 1,710.86 um and 124 heights a net from 24.48 to
   1,705.25 um (``signoff/feed_points_square.toml``). The chip feeds them there,
   as in 1.2's slot, at the square's own heights.
-- **Clock insertion:** the tree is new, so the neighbours are clocked by
-  1.5's table, not 1.2's. ``make square-clock-table`` on the final layout of
-  R68 gives for each clock, mode and corner the mean insertion to the port
-  registers and the largest offset of one of them from that mean:
+- **Clock insertion:** the tree is new, so the neighbours of a 1.5
+  instance are clocked by the 1.5 rows of the table in Clocks, not by 1.2's.
+  ``make square-clock-table`` on the final layout of R70 gives, for each
+  clock, mode and corner, the mean insertion to the port registers alone and
+  the largest offset of one of them from that mean:
 
   .. list-table::
      :header-rows: 1
@@ -613,33 +696,32 @@ square-views``).
        - largest offset, ps (ss, tt, ff)
      * - ``core_clk``, ``func``
        - 376
-       - 5,572.3, 3,057.5, 2,007.9
-       - 406.2, 205.5, 116.5
+       - 5,574.7, 3,059.0, 2,008.7
+       - 403.5, 204.0, 115.7
      * - ``apb_clk``, ``func``
-       - 223
-       - 1,970.7, 1,099.8, 721.8
-       - 49.5, 35.2, 30.1
+       - 222
+       - 2,024.9, 1,129.5, 739.0
+       - 90.8, 57.4, 43.5
      * - ``core_clk``, ``shift``
-       - 599
-       - 5,573.0, 3,066.4, 2,013.6
-       - 405.5, 196.6, 110.8
+       - 598
+       - 5,596.1, 3,079.3, 2,020.9
+       - 382.1, 183.6, 103.4
 
-  The chip clocks the neighbours of a 1.5 instance by these means. At the
-  slow corner the ``core_clk`` mean in ``func`` lies 0.617 ns later than
-  1.2's (4,955.4 ps) and the ``apb_clk`` mean 0.470 ns earlier (2,440.6 ps).
-  The largest offsets stay within 1.2's, except for ``core_clk`` at the slow
-  corner, which passes 1.2's by 40 ps in ``func`` and by 33 ps in ``shift``.
-  No 1.2 table binds the new slot. The sign-off's clock check holds
-  every port register within its bound around the mean (R68).
+  The mend's ECO kept the tree's cells, but its route moved wires of the
+  APB domain: against the layout without the mend (R68, 223 APB port
+  registers), the ``apb_clk`` mean at the slow corner is 54.2 ps later and
+  its largest offset 41.3 ps larger. A chip that took R68's figures for 1.5
+  takes these. The sign-off's clock check holds every port register within
+  its bound around the mean (R70).
 - **Scan:** the chains are stitched again on the 1.5 placement, eight and
   balanced (1,031 to 1,039 flops), so the chip generates its scan patterns
   again for 1.5.
 - **Spares:** 1.5 carries the 260 spare cells of 1.1 in the same kinds and 20
-  groups, at places of its own (``build/sq15/spares/spares.csv``), with every
+  groups, at places of its own (``build/sq15base/spares/spares.csv``), with every
   input tied and every output open.
 
 Power for the chip's budget, at the workload and ``tt_025C_1v80`` with the
-specification's 6 mW a macro (sign-off power check of R68 for 1.5):
+specification's 6 mW a macro (sign-off power check of R70 for 1.5):
 
 .. list-table::
    :header-rows: 1
@@ -658,8 +740,8 @@ specification's 6 mW a macro (sign-off power check of R68 for 1.5):
      - 326.0 mW
    * - 1.5
      - square
-     - 109.03 mW
-     - 327.1 mW
+     - 109.06 mW
+     - 327.2 mW
 
 Spare cells
 -----------

@@ -466,7 +466,7 @@ Not checked by the two tests:
   wires changed passes within 150 um of a cell that the ECO added or
   removed). Each has a fault target that must fail. The locality check
   fails on the 1.5 layout (116 of 858 changed nets only farther than
-  150 um, up to 385.7 um, R71), and so does its fault target, because the
+  150 um, up to 385.7 um, R70), and so does its fault target, because the
   repair rounds change cells across the die and one lies within 150 um of
   the moved tap wire; both stay in ``make square-all-checks`` as misses. The 1.2 slot check (``make macro-slots``)
   does not run on 1.5, whose slots are its own.

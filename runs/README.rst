@@ -705,3 +705,20 @@ count). Area is placed standard-cell area without fill and taps.
      - 54,692
      - 553,062
      - ``r66_bounded_gates.rst``
+   * - R70
+     - ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of
+       ``6ddcb1e``: 1.0 to 1.4 rebuilt equal to R54, own checks of 1.0 to
+       1.2 passed, 1.0 SIGNOFF PASS (29 passed); stopped during the 1.1
+       sign-off. Then in the clone by hand: 1.1 and 1.2 SIGNOFF PASS (31),
+       ``make lp-checks`` passed and 1.3 SIGNOFF PASS (31), ``make
+       fast-checks`` passed and 1.4 SIGNOFF PASS (31); at ``83533b1``
+       1.5 as the mend's ECO on R68's layout (final DEF ``2ed4e3d9``), every
+       1.5 check but the locality pair passed, SIGNOFF PASS (31)
+     - +0.746
+     - 0
+     - +0.112
+     -
+     - 0
+     - 54,978
+     - 554,247
+     - ``r70_crossing_mend.rst``

@@ -149,3 +149,68 @@ to 385.7 um. The repair rounds change cells across the die, so its fault
 target, which moves one wire of ``tap_data[0]`` in the north channel, finds
 a changed cell within 150 um and is not caught either. Both stay in the own
 checks and fail there; neither bears on the sign-off.
+
+R70, clean build and sign-off
+-----------------------------
+
+A fresh clone of ``6ddcb1e``, an empty build folder and an empty ``HOME``:
+
+- ``make signoff SIGNOFF_OPTIONS=--record`` rebuilt 1.0 to 1.4 with every
+  final DEF equal to R54's (``5cebadb8``, ``7f40702a``, ``a88b3a11``,
+  ``11afb66a``, ``d4790c38``), passed the own checks of 1.0 to 1.2 and
+  signed 1.0 off. At that commit 1.5 was the new run of the square flow on
+  the mended RTL, whose build drew the same layout as the first draw above
+  and was stopped in its last functional round; stopping it stopped the run
+  during the 1.1 sign-off.
+- The remaining sign-off runs went by hand in the clone, one at a time, with
+  the commands of ``make signoff``: 1.1, 1.2, ``make lp-checks`` and 1.3,
+  ``make fast-checks`` and 1.4. Both check groups passed.
+- The clone then moved to ``83533b1`` and ran ``make square-gds
+  square-views`` (base final DEF ``57c9f42f``, final DEF ``2ed4e3d9``, as in
+  the working checkout), ``make -k square-all-checks`` (every check but the
+  locality pair passed) and the 1.5 sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - verdict
+     - setup, hold, ns
+     - power, mW
+     - IR drop
+   * - 1.0
+     - SIGNOFF PASS, 29 passed
+     - +0.724, +0.153
+     - 121.17
+     - 0.455%
+   * - 1.1
+     - SIGNOFF PASS, 31 passed
+     - +0.718, +0.153
+     - 121.19
+     - 0.455%
+   * - 1.2
+     - SIGNOFF PASS, 31 passed
+     - +0.718, +0.153
+     - 121.19
+     - 0.455%
+   * - 1.3
+     - SIGNOFF PASS, 31 passed
+     - +0.583, +0.119
+     - 108.66
+     - 0.403%
+   * - 1.4
+     - SIGNOFF PASS, 31 passed
+     - +0.236, +0.043
+     - 115.46
+     - 0.418%
+   * - 1.5
+     - SIGNOFF PASS, 31 passed
+     - +0.746, +0.112
+     - 109.06
+     - 0.495%
+
+``lock`` and ``record`` are not applicable in the clone; 1.0 also leaves
+``frozen``, ``levels`` and ``faults`` not applicable, as in R68. Every IR
+figure lies inside the block's 1.5%. The mean clock arrivals of each
+layout, which the port budgets count from, are in the integration notes
+(Clocks), written by ``doc/clock_arrival_table.py`` from these reports.

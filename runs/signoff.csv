@@ -82,16 +82,16 @@ prattle_sic-metal,wire_length_um,3.15476e+06
 prattle_sic-square,bench_decision_latency_cycles,6
 prattle_sic-square,bench_field_cycles,17844
 prattle_sic-square,bench_rmw_latency_cycles,3
-prattle_sic-square,cell_area_um2,553062
+prattle_sic-square,cell_area_um2,554247
 prattle_sic-square,core_area_um2,2.89262e+06
 prattle_sic-square,die_area_um2,2.96449e+06
 prattle_sic-square,excepted_endpoints,2356
 prattle_sic-square,exceptions,13
-prattle_sic-square,hold_slack_ns,0.064306
+prattle_sic-square,hold_slack_ns,0.112408
 prattle_sic-square,max_delays_ns,37.82
 prattle_sic-square,period_ns,12.82
-prattle_sic-square,power_mw,109.027
-prattle_sic-square,setup_slack_ns,0.749202
-prattle_sic-square,synth_cells,39191
+prattle_sic-square,power_mw,109.065
+prattle_sic-square,setup_slack_ns,0.746152
+prattle_sic-square,synth_cells,38925
 prattle_sic-square,timed_endpoints,35870
-prattle_sic-square,wire_length_um,3.29888e+06
+prattle_sic-square,wire_length_um,3.3454e+06
