@@ -127,7 +127,8 @@ least 3.3 um of met5 per rail along each edge by the kit's DC limit of
 more.
 
 The specification's limit is 3% (54 mV) per rail for the drops of the block
-and the chip together. We split it evenly:
+and the chip together. We split it evenly, and the sign-off holds the block
+to its 1.5%:
 
 .. list-table::
    :header-rows: 1
