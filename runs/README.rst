@@ -722,3 +722,14 @@ count). Area is placed standard-cell area without fill and taps.
      - 54,978
      - 554,247
      - ``r70_crossing_mend.rst``
+   * - R71
+     - release run ``--release`` of 1.5 on the R70 layout, in the R70 clone,
+       SIGNOFF PASS, 32 passed
+     - +0.746
+     - 0
+     - +0.112
+     -
+     - 0
+     - 54,978
+     - 554,247
+     - ``r70_crossing_mend.rst``

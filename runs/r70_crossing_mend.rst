@@ -214,3 +214,9 @@ A fresh clone of ``6ddcb1e``, an empty build folder and an empty ``HOME``:
 figure lies inside the block's 1.5%. The mean clock arrivals of each
 layout, which the port budgets count from, are in the integration notes
 (Clocks), written by ``doc/clock_arrival_table.py`` from these reports.
+
+R71, release run
+----------------
+
+``signoff run signoff/prattle_sic-square.toml --release`` in the R70 clone,
+on its 1.5 layout: ``SIGNOFF PASS prattle_sic-square: 32 passed``.
