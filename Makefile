@@ -39,6 +39,12 @@ FLOW_ENV = DESIGN_TOP=$(DESIGN) BUILD=$(BUILD) ROUTER_OPTIONS=$(ROUTER_OPTIONS) 
 
 all: place picture
 
+# FAULT TARGETS
+# A fault target runs a check on a broken copy, where the check must fail. What the check prints there
+# is shown through $(expected), so that none of it reads as a failure of the build: a fault target's own
+# verdict is its last line, '<target>: pass, ...' or '<target>: FAIL, ...'.
+expected = sed 's/^/    expected on the broken copy: /'
+
 # STAGE STAMPS
 # A stamp changes only when the content of its inputs changes, so a touched file redoes nothing.
 stamp = @mkdir -p $(@D); md5sum $(filter-out FORCE,$^) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@

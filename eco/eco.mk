@@ -48,7 +48,7 @@ eco-bench-fault: eco-sources
 	@mkdir -p $(ECO_FAULT_DIR)
 	-$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_FAULT_DIR) BENCH_TB="$(ECO_BENCH_TB)" BENCH_RUNS=$(ECO_SRC)/tb/runs.txt \
 	  > $(ECO_FAULT_DIR)/bench.log 2>&1
-	grep -e '^pass' -e '^FAIL' $(ECO_FAULT_DIR)/bench.log
+	grep -e '^pass' -e '^FAIL' $(ECO_FAULT_DIR)/bench.log | $(expected)
 	@if [ $$(grep -c '^FAIL' $(ECO_FAULT_DIR)/bench.log) -eq 1 ] && grep -q '^FAIL  test=saturate,' $(ECO_FAULT_DIR)/bench.log && \
 	   [ $$(grep -c '^pass' $(ECO_FAULT_DIR)/bench.log) -eq $$(grep -c . $(ECO_SRC)/tb/runs.txt | awk '{ print $$1 - 1 }') ]; then \
 	  echo "eco-bench-fault: pass, the saturate run fails on the 1.0 RTL"; \
@@ -172,7 +172,7 @@ eco-locality-fault: $(ECO_BUILD)/final/$(DESIGN).def eco/locality.py
 	  /^NETS / { nets = 1 } nets && $$1 == "-" && $$2 == name { inside = 1 } { print }' $< > $(ECO_BUILD)/locality_fault/moved.def
 	! cmp -s $< $(ECO_BUILD)/locality_fault/moved.def
 	@python3 eco/locality.py $(ECO_START:.odb=.def) $(ECO_BUILD)/locality_fault/moved.def --distance-um $(ECO_LOCALITY_UM) \
-	  > $(ECO_BUILD)/locality_fault/locality.log; code=$$?; tail -3 $(ECO_BUILD)/locality_fault/locality.log; \
+	  > $(ECO_BUILD)/locality_fault/locality.log; code=$$?; tail -3 $(ECO_BUILD)/locality_fault/locality.log | $(expected); \
 	if [ $$code -eq 1 ] && grep -q '^  far $(ECO_LOCALITY_FAULT_NET) ' $(ECO_BUILD)/locality_fault/locality.log; then \
 	  echo "eco-locality-fault: pass, the moved wire of $(ECO_LOCALITY_FAULT_NET) was caught"; \
 	else \

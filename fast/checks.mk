@@ -63,9 +63,9 @@ fast-spares-fault: $(FAST_SPARE_TABLE) fast/spare_check.py
 	  IFS=: read copy cell pin <<< "$$fault"; \
 	  ! cmp -s $(FAST_SPARE_DEF) $(FAST_FAULT_DIR)/$$copy.def || exit 1; \
 	  ! python3 fast/spare_check.py $(FAST_FAULT_DIR)/$$copy.def $(FAST_SPARE_TABLE) > $(FAST_FAULT_DIR)/$$copy.rpt || exit 1; \
-	  grep "SPARE CHECK FAIL" $(FAST_FAULT_DIR)/$$copy.rpt; \
+	  grep "SPARE CHECK FAIL" $(FAST_FAULT_DIR)/$$copy.rpt | $(expected); \
 	  grep -q "^SPARE CHECK FAIL: $$cell $${pin:+$$pin }" $(FAST_FAULT_DIR)/$$copy.rpt || exit 1; \
 	  test $$(grep -c "SPARE CHECK FAIL" $(FAST_FAULT_DIR)/$$copy.rpt) -eq 1 || exit 1; \
 	done
 	rm $(FAST_FAULT_DIR)/clock.def $(FAST_FAULT_DIR)/scan.def $(FAST_FAULT_DIR)/removed.def
-	@echo "fast-spares failed on each broken copy, on $(FAST_FAULT_CLOCK_CELL) CLK, $(FAST_FAULT_SCAN_CELL) SCD and $(FAST_FAULT_REMOVED_CELL) alone"
+	@echo "fast-spares-fault: pass, fast-spares failed on each broken copy, on $(FAST_FAULT_CLOCK_CELL) CLK, $(FAST_FAULT_SCAN_CELL) SCD and $(FAST_FAULT_REMOVED_CELL) alone"

@@ -37,7 +37,7 @@ fast-sdc-check-fault: constraints/func.sdc constraints/fast/derive_sdc.py
 	grep -v '^create_clock -name core_clk' constraints/func.sdc > $(FAST_BUILD)/checks/fault/no_period.sdc
 	! python3 constraints/fast/derive_sdc.py $(FAST_BUILD)/checks/fault/no_period.sdc $(FAST_BUILD)/checks/fault/none.sdc
 	test ! -e $(FAST_BUILD)/checks/fault/none.sdc
-	@echo "fast-sdc-check failed on the constraints with the 12.82 ns falling-edge uncertainty, and the derivation stopped without the period line"
+	@echo "fast-sdc-check-fault: pass, fast-sdc-check failed on the constraints with the 12.82 ns falling-edge uncertainty, and the derivation stopped without the period line"
 
 # RUN LIST
 # The testbench runs core_clk at 12.82 ns unless told otherwise, so every run of 1.4 gives the period,

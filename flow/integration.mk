@@ -32,12 +32,22 @@ ir-feed-fault: $(IR_DEF)
 	printf 'instance\tcell\ttotal_w\nANTENNA_1\tsky130_fd_sc_hd__diode_2\n' > $(IR_FAULT_DIR)/short_row.tsv
 	printf 'instance\tcell\ttotal_w\nu_no_such_cell\tsky130_fd_sc_hd__inv_1\t0.001\n' > $(IR_FAULT_DIR)/foreign.tsv
 	touch $(IR_FAULT_DIR)/empty.tsv
-	! $(MAKE) --no-print-directory ir-feed IR_DEF=$(IR_FAULT_DIR)/missing.def IR_DIR=$(IR_FAULT_DIR)/missing
-	! $(MAKE) --no-print-directory ir-feed IR_DEF=$(IR_FAULT_DIR)/floating.def IR_DIR=$(IR_FAULT_DIR)/floating
-	! $(MAKE) --no-print-directory ir-feed IR_POWER=$(IR_FAULT_DIR)/short_row.tsv IR_DIR=$(IR_FAULT_DIR)/short_row
-	! $(MAKE) --no-print-directory ir-feed IR_POWER=$(IR_FAULT_DIR)/foreign.tsv IR_DIR=$(IR_FAULT_DIR)/foreign
-	! $(MAKE) --no-print-directory ir-feed IR_POWER=$(IR_FAULT_DIR)/empty.tsv IR_DIR=$(IR_FAULT_DIR)/empty
-	@echo "ir-feed failed on every broken input"
+	! $(MAKE) --no-print-directory ir-feed IR_DEF=$(IR_FAULT_DIR)/missing.def IR_DIR=$(IR_FAULT_DIR)/missing \
+	  > $(IR_FAULT_DIR)/missing.log 2>&1
+	tail -1 $(IR_FAULT_DIR)/missing.log | $(expected)
+	! $(MAKE) --no-print-directory ir-feed IR_DEF=$(IR_FAULT_DIR)/floating.def IR_DIR=$(IR_FAULT_DIR)/floating \
+	  > $(IR_FAULT_DIR)/floating.log 2>&1
+	tail -1 $(IR_FAULT_DIR)/floating.log | $(expected)
+	! $(MAKE) --no-print-directory ir-feed IR_POWER=$(IR_FAULT_DIR)/short_row.tsv IR_DIR=$(IR_FAULT_DIR)/short_row \
+	  > $(IR_FAULT_DIR)/short_row.log 2>&1
+	tail -1 $(IR_FAULT_DIR)/short_row.log | $(expected)
+	! $(MAKE) --no-print-directory ir-feed IR_POWER=$(IR_FAULT_DIR)/foreign.tsv IR_DIR=$(IR_FAULT_DIR)/foreign \
+	  > $(IR_FAULT_DIR)/foreign.log 2>&1
+	tail -1 $(IR_FAULT_DIR)/foreign.log | $(expected)
+	! $(MAKE) --no-print-directory ir-feed IR_POWER=$(IR_FAULT_DIR)/empty.tsv IR_DIR=$(IR_FAULT_DIR)/empty \
+	  > $(IR_FAULT_DIR)/empty.log 2>&1
+	tail -1 $(IR_FAULT_DIR)/empty.log | $(expected)
+	@echo "ir-feed-fault: pass, ir-feed failed on every broken input"
 
 # FEED POINTS
 # Both ends of every met5 strap of each supply net, where a chip grid joined at the west and east
@@ -60,9 +70,10 @@ feed-points-fault: $(FINAL_DEF) flow/feed_points.py
 	rm -f $(FEED_FAULT_DIR)/no_met5.toml
 	grep -v '^ *NEW met5 ' $(FINAL_DEF) > $(FEED_FAULT_DIR)/no_met5.def
 	! grep -q ' met5 [0-9]* + SHAPE' $(FEED_FAULT_DIR)/no_met5.def
-	! python3 flow/feed_points.py $(FEED_FAULT_DIR)/no_met5.def --out $(FEED_FAULT_DIR)/no_met5.toml
+	! python3 flow/feed_points.py $(FEED_FAULT_DIR)/no_met5.def --out $(FEED_FAULT_DIR)/no_met5.toml > $(FEED_FAULT_DIR)/no_met5.log 2>&1
+	$(expected) $(FEED_FAULT_DIR)/no_met5.log
 	test ! -e $(FEED_FAULT_DIR)/no_met5.toml
-	@echo "feed-points failed on the layout without met5 straps"
+	@echo "feed-points-fault: pass, feed-points failed on the layout without met5 straps"
 
 # CLOCK OFFSETS
 # Insertion and global skew of the functional clocks, and each macro's clk0 against the flops that
@@ -103,6 +114,7 @@ clock-offsets-fault: $(FINAL_DEF) flow/clock_offsets.tcl $(FUNC_SDC)
 	sed 's/ ( $(CLOCK_FAULT_MACRO) clk0 )//' $(FINAL_DEF) > $(CLOCK_FAULT_DIR)/cut_clk0.def
 	! cmp -s $(FINAL_DEF) $(CLOCK_FAULT_DIR)/cut_clk0.def
 	! $(MAKE) --no-print-directory $(CLOCK_FAULT_DIR)/clock_offsets_$(SLOW_CORNER).rpt \
-	  FINAL_DEF=$(CLOCK_FAULT_DIR)/cut_clk0.def CLOCK_OFFSET_DIR=$(CLOCK_FAULT_DIR)
+	  FINAL_DEF=$(CLOCK_FAULT_DIR)/cut_clk0.def CLOCK_OFFSET_DIR=$(CLOCK_FAULT_DIR) > $(CLOCK_FAULT_DIR)/make.log 2>&1
+	grep -h "CLOCK OFFSETS FAIL" $(CLOCK_FAULT_DIR)/clock_offsets_$(SLOW_CORNER).log | $(expected)
 	grep -q 'CLOCK OFFSETS FAIL func $(SLOW_CORNER): no clock falls at $(CLOCK_FAULT_MACRO)/clk0' $(CLOCK_FAULT_DIR)/clock_offsets_$(SLOW_CORNER).log
-	@echo "clock-offsets failed on the macro whose clock was cut"
+	@echo "clock-offsets-fault: pass, clock-offsets failed on the macro whose clock was cut"

@@ -106,7 +106,7 @@ views-check-fault: $(VIEW_WORK)/broken/$(DESIGN).lef $(VIEW_WORK)/broken/$(DESIG
 	@status=0; \
 	log=$(VIEW_WORK)/broken/lef_check.log; \
 	$(call views_check,$(VIEW_WORK)/broken/$(DESIGN).lef,$(SLOW_CORNER),$(VIEWS)/$(DESIGN)_$(SLOW_CORNER).lib,$$log); \
-	grep '^FAIL' $$log; \
+	grep '^FAIL' $$log | $(expected); \
 	if [ $$code -eq 1 ] && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && grep -qF 'FAIL pin $(FAULT_PIN) ' $$log; then \
 	  echo "views-check-fault: pass, the moved pin $(FAULT_PIN) was caught"; \
 	else \
@@ -114,7 +114,7 @@ views-check-fault: $(VIEW_WORK)/broken/$(DESIGN).lef $(VIEW_WORK)/broken/$(DESIG
 	fi; \
 	log=$(VIEW_WORK)/broken/lib_check.log; \
 	$(call views_check,$(VIEWS)/$(DESIGN).lef,$(SLOW_CORNER),$(VIEW_WORK)/broken/$(DESIGN)_$(SLOW_CORNER).lib,$$log); \
-	grep '^FAIL' $$log; \
+	grep '^FAIL' $$log | $(expected); \
 	if [ $$code -eq 1 ] && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && grep -qF 'FAIL arc $(FAULT_ARC_PIN) ' $$log; then \
 	  echo "views-check-fault: pass, the changed arc of $(FAULT_ARC_PIN) was caught"; \
 	else \
@@ -160,7 +160,7 @@ macro-slots-fault: $(VIEW_WORK)/broken/$(DESIGN).v $(VIEW_WORK)/broken/placed.de
 	@status=0; \
 	log=$(VIEW_WORK)/broken/macro_slots_netlist.log; \
 	$(call macro_slots,$(VIEW_WORK)/broken/$(DESIGN).v,$(PLACED_DEF),$$log); \
-	grep '^FAIL' $$log; \
+	grep '^FAIL' $$log | $(expected); \
 	if [ $$code -eq 1 ] && grep -qF 'FAIL netlist $(FAULT_MACRO_INSTANCE) is a $(FAULT_MACRO),' $$log && \
 	   [ $$(grep '^FAIL' $$log | grep -vcF '$(FAULT_MACRO_INSTANCE)') -eq 1 ]; then \
 	  echo "macro-slots-fault: pass, the 512x32 macro in $(FAULT_MACRO_INSTANCE) was caught"; \
@@ -169,7 +169,7 @@ macro-slots-fault: $(VIEW_WORK)/broken/$(DESIGN).v $(VIEW_WORK)/broken/placed.de
 	fi; \
 	log=$(VIEW_WORK)/broken/macro_slots_def.log; \
 	$(call macro_slots,$(VIEWS)/$(DESIGN).v,$(VIEW_WORK)/broken/placed.def,$$log); \
-	grep '^FAIL' $$log; \
+	grep '^FAIL' $$log | $(expected); \
 	if [ $$code -eq 1 ] && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && grep -qF 'FAIL placed DEF macros of column 3 ' $$log; then \
 	  echo "macro-slots-fault: pass, $(FAULT_SLOT_INSTANCE) off its column was caught"; \
 	else \

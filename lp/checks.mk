@@ -32,11 +32,11 @@ lp-macro-positions-fault: $(LP_DEF) $(LP_REFERENCE_DEF) lp/macro_positions.py
 	  $(LP_DEF) > $(LP_FAULT_DIR)/moved_macro.def
 	! cmp -s $(LP_DEF) $(LP_FAULT_DIR)/moved_macro.def
 	! python3 lp/macro_positions.py $(LP_FAULT_DIR)/moved_macro.def $(LP_REFERENCE_DEF) --master $(MACRO) > $(LP_FAULT_DIR)/moved_macro.rpt
-	grep "MACRO POSITIONS FAIL" $(LP_FAULT_DIR)/moved_macro.rpt
+	grep "MACRO POSITIONS FAIL" $(LP_FAULT_DIR)/moved_macro.rpt | $(expected)
 	grep -q "MACRO POSITIONS FAIL: $(LP_FAULT_MACRO) is FIXED" $(LP_FAULT_DIR)/moved_macro.rpt
 	test $$(grep -c "MACRO POSITIONS FAIL" $(LP_FAULT_DIR)/moved_macro.rpt) -eq 1
 	rm $(LP_FAULT_DIR)/moved_macro.def
-	@echo "lp-macro-positions failed on the layout with $(LP_FAULT_MACRO) moved by one site"
+	@echo "lp-macro-positions-fault: pass, lp-macro-positions failed on the layout with $(LP_FAULT_MACRO) moved by one site"
 
 # PORT-REGISTER CLOCK TABLE
 # One session for each mode and corner of the integration notes' clock table, on extracted wires. A
@@ -137,11 +137,11 @@ lp-clock-table-fault: lp/clock_table_1_2.csv
 	for table in shifted_mean missing_row unreadable_mean; do \
 	  ! cmp -s lp/clock_table_1_2.csv $(LP_FAULT_DIR)/$$table.csv || exit 1; \
 	  ! $(call lp_table_compare,$(LP_FAULT_DIR)/$$table.csv,lp/clock_table_1_2.csv) > $(LP_FAULT_DIR)/$$table.rpt || exit 1; \
-	  grep "CLOCK TABLE FAIL" $(LP_FAULT_DIR)/$$table.rpt; \
+	  grep "CLOCK TABLE FAIL" $(LP_FAULT_DIR)/$$table.rpt | $(expected); \
 	  ! grep "CLOCK TABLE FAIL" $(LP_FAULT_DIR)/$$table.rpt | grep -v "$(LP_FAULT_LABEL)\|line [0-9]* is not a row of the table: $(LP_FAULT_ROW)," || exit 1; \
 	done
 	grep -q "CLOCK TABLE FAIL: $(LP_FAULT_LABEL) mean .* ps is -30.0 ps from the reference" $(LP_FAULT_DIR)/shifted_mean.rpt
-	@echo "lp-clock-table-check failed on the 1.2 table with the mean of $(LP_FAULT_LABEL) shifted, missing and unreadable"
+	@echo "lp-clock-table-fault: pass, lp-clock-table-check failed on the 1.2 table with the mean of $(LP_FAULT_LABEL) shifted, missing and unreadable"
 
 # EARLIER FINAL DEFS
 # The committed sums name the DEFs under build/, and LP_EARLIER_BUILD takes their place. A later release
@@ -171,8 +171,8 @@ lp-earlier-defs-fault: $(LP_EARLIER_SUMS)
 	printf v | dd of=$(LP_EARLIER_FAULT_DIR)/$(LP_EARLIER_CHANGED)/final/$(DESIGN).def bs=1 count=1 conv=notrunc status=none
 	! cmp -s $(LP_EARLIER_BUILD)/$(LP_EARLIER_CHANGED)/final/$(DESIGN).def $(LP_EARLIER_FAULT_DIR)/$(LP_EARLIER_CHANGED)/final/$(DESIGN).def
 	! $(call lp_earlier_defs,$(LP_EARLIER_FAULT_DIR)) > $(LP_FAULT_DIR)/earlier_defs.rpt 2>&1
-	cat $(LP_FAULT_DIR)/earlier_defs.rpt
+	$(expected) $(LP_FAULT_DIR)/earlier_defs.rpt
 	grep -q '$(LP_EARLIER_CHANGED)/final/$(DESIGN).def: FAILED$$' $(LP_FAULT_DIR)/earlier_defs.rpt
 	test $$(grep -c ': OK$$' $(LP_FAULT_DIR)/earlier_defs.rpt) -eq $(words $(filter-out $(LP_EARLIER_CHANGED),$(LP_EARLIER_RELEASES)))
 	rm $(LP_EARLIER_FAULT_DIR)/$(LP_EARLIER_CHANGED)/final/$(DESIGN).def
-	@echo "lp-earlier-defs failed on the $(LP_EARLIER_CHANGED) DEF with one byte changed"
+	@echo "lp-earlier-defs-fault: pass, lp-earlier-defs failed on the $(LP_EARLIER_CHANGED) DEF with one byte changed"

@@ -53,7 +53,7 @@ LP_POWER_FAULT_INSTANCE := u_chan_b0.u_macro
 
 lp_power_fault = $(call lp_power_breakdown,$(LP_POWER_FAULT_DIR)/$(1),$(LP_POWER_FAULT_DIR)/out_$(basename $(1))) \
   > $(LP_POWER_FAULT_DIR)/$(basename $(1)).log; test $$? -eq 1 || { echo "the breakdown passed on $(1)"; exit 1; }; \
-  grep "POWER BREAKDOWN FAIL" $(LP_POWER_FAULT_DIR)/$(basename $(1)).log; \
+  grep "POWER BREAKDOWN FAIL" $(LP_POWER_FAULT_DIR)/$(basename $(1)).log | $(expected); \
   grep -q "POWER BREAKDOWN FAIL: $(2)" $(LP_POWER_FAULT_DIR)/$(basename $(1)).log
 
 lp-power-breakdown-fault: lp/power_breakdown.py
@@ -66,4 +66,4 @@ lp-power-breakdown-fault: lp/power_breakdown.py
 	  $(LP_POWER_TABLE) > $(LP_POWER_FAULT_DIR)/changed_power.tsv
 	$(call lp_power_fault,changed_power.tsv,power: .* mW from the table)
 	$(call lp_power_fault,no_table.tsv,.*no_table.tsv: No such file or directory)
-	@echo "lp-power-breakdown failed on each of the four broken tables"
+	@echo "lp-power-breakdown-fault: pass, lp-power-breakdown failed on each of the four broken tables"

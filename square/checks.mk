@@ -29,7 +29,7 @@ sq_outline_fault = \
     > $(SQ_FAULT_DIR)/$(1).def && \
   ! cmp -s $(SQ_CHECK_DEF) $(SQ_FAULT_DIR)/$(1).def && \
   ! python3 square/outline_check.py $(SQ_FAULT_DIR)/$(1).def --lef $(TECH_LEF) > $(SQ_FAULT_DIR)/$(1).rpt && \
-  grep "OUTLINE FAIL" $(SQ_FAULT_DIR)/$(1).rpt && \
+  $(expected) $(SQ_FAULT_DIR)/$(1).rpt && \
   grep -q "^OUTLINE FAIL: $(4)" $(SQ_FAULT_DIR)/$(1).rpt && \
   test $$(grep -c "OUTLINE FAIL" $(SQ_FAULT_DIR)/$(1).rpt) -eq 1
 
@@ -40,7 +40,7 @@ square-outline-fault: square/outline_check.py
 	$(call sq_outline_fault,large_die,1726840,1727200,area .* above 1.2's)
 	$(call sq_outline_fault,off_grid_die,1721790,1721760,die of .* is not a whole number of)
 	rm $(SQ_FAULT_DIR)/wide_die.def $(SQ_FAULT_DIR)/large_die.def $(SQ_FAULT_DIR)/off_grid_die.def
-	@echo "square-outline failed on the wide die for squareness alone, on the large die for its area alone and on the off-grid die for the grid alone"
+	@echo "square-outline-fault: pass, square-outline failed on the wide die for squareness alone, on the large die for its area alone and on the off-grid die for the grid alone"
 
 # FLOORPLAN AND SCAN
 # The spare flops of 1.1, which 1.5 carries, stand on no chain.
@@ -72,15 +72,16 @@ square-floorplan-check-fault: square/floorplan_check.tcl square/floorplan_fault.
 	$(call sq_floorplan_check,$(SQ_CHECK_DB),$(SQ_FAULT_DIR)/intact.log) || true
 	grep "^square floorplan and scan check: " $(SQ_FAULT_DIR)/intact.log
 	! $(call sq_floorplan_check,$(SQ_FAULT_DIR)/floorplan.odb,$(SQ_FAULT_DIR)/broken.log)
-	grep "^square floorplan and scan check: [0-9]* faults$$" $(SQ_FAULT_DIR)/broken.log
+	grep -q "^square floorplan and scan check: [0-9]* faults$$" $(SQ_FAULT_DIR)/broken.log
+	grep "^square floorplan and scan check: " $(SQ_FAULT_DIR)/broken.log | $(expected)
 	grep "^FAIL" $(SQ_FAULT_DIR)/intact.log | sort > $(SQ_FAULT_DIR)/intact.fail || true
 	grep "^FAIL" $(SQ_FAULT_DIR)/broken.log | sort > $(SQ_FAULT_DIR)/broken.fail
 	comm -13 $(SQ_FAULT_DIR)/intact.fail $(SQ_FAULT_DIR)/broken.fail > $(SQ_FAULT_DIR)/added.fail
-	cat $(SQ_FAULT_DIR)/added.fail
+	$(expected) $(SQ_FAULT_DIR)/added.fail
 	test $$(comm -23 $(SQ_FAULT_DIR)/intact.fail $(SQ_FAULT_DIR)/broken.fail | wc -l) -eq 0
 	test $$(grep -c . $(SQ_FAULT_DIR)/added.fail) -eq 3
 	grep -q "^FAIL $(SQ_FAULT_MACRO) is $(SQ_FAULT_ORIENT), not " $(SQ_FAULT_DIR)/added.fail
 	grep -q "^FAIL clk0 of .*$(SQ_FAULT_MACRO) at .* are not across the pair channel from each other$$" $(SQ_FAULT_DIR)/added.fail
 	grep -q "^FAIL west pins out of order: 2 of " $(SQ_FAULT_DIR)/added.fail
 	rm $(SQ_FAULT_DIR)/floorplan.odb
-	@echo "square-floorplan-check failed on the copy with $(SQ_FAULT_MACRO) turned to $(SQ_FAULT_ORIENT) and two west pins swapped, with these three faults alone"
+	@echo "square-floorplan-check-fault: pass, square-floorplan-check failed on the copy with $(SQ_FAULT_MACRO) turned to $(SQ_FAULT_ORIENT) and two west pins swapped, with these three faults alone"

@@ -294,7 +294,7 @@ square-bench-fault: square-sources lp-sources
 	@mkdir -p $(SQ_BENCH_FAULT_DIR)
 	-$(MAKE) --no-print-directory bench BENCH_DIR=$(SQ_BENCH_FAULT_DIR) BENCH_RTL="$(LP_SOURCES)" BENCH_TB="$(SQ_BENCH_TB)" \
 	  BENCH_RUNS=$(SQ_BUILD)/src/tb/runs.txt > $(SQ_BENCH_FAULT_DIR)/bench.log 2>&1
-	grep -e '^pass' -e '^FAIL' $(SQ_BENCH_FAULT_DIR)/bench.log
+	grep -e '^pass' -e '^FAIL' $(SQ_BENCH_FAULT_DIR)/bench.log | $(expected)
 	@runs=$$(grep -c . $(SQ_BUILD)/src/tb/runs.txt); \
 	log=$$(ls $(SQ_BENCH_FAULT_DIR)/verilator/test=$(SQ_MENDED_RUN),*.log 2>/dev/null | head -1); \
 	if [ $$(grep -c '^FAIL' $(SQ_BENCH_FAULT_DIR)/bench.log) -eq 1 ] && grep -q '^FAIL  test=$(SQ_MENDED_RUN),' $(SQ_BENCH_FAULT_DIR)/bench.log && \
@@ -334,7 +334,7 @@ square-locality-fault: eco/locality.py
 	  > $(SQ_BUILD)/locality_fault/moved.def
 	! cmp -s $(SQ_BUILD)/final/$(DESIGN).def $(SQ_BUILD)/locality_fault/moved.def
 	@python3 eco/locality.py $(SQ_BASE)/final/$(DESIGN).def $(SQ_BUILD)/locality_fault/moved.def --distance-um $(ECO_LOCALITY_UM) \
-	  > $(SQ_BUILD)/locality_fault/locality.log; code=$$?; tail -3 $(SQ_BUILD)/locality_fault/locality.log; \
+	  > $(SQ_BUILD)/locality_fault/locality.log; code=$$?; tail -3 $(SQ_BUILD)/locality_fault/locality.log | $(expected); \
 	if [ $$code -eq 1 ] && grep -q '^  far $(SQ_LOCALITY_FAULT_NET) ' $(SQ_BUILD)/locality_fault/locality.log; then \
 	  echo "square-locality-fault: pass, the moved wire of $(SQ_LOCALITY_FAULT_NET) was caught"; \
 	else \

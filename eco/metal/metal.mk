@@ -50,7 +50,7 @@ metal-bench-fault: metal-sources eco-sources
 	@mkdir -p $(METAL_FAULT_DIR)
 	-$(MAKE) --no-print-directory bench BENCH_DIR=$(METAL_FAULT_DIR) BENCH_RTL="$(ECO_SOURCES)" BENCH_TB="$(METAL_BENCH_TB)" \
 	  BENCH_RUNS=$(METAL_SRC)/tb/runs.txt > $(METAL_FAULT_DIR)/bench.log 2>&1
-	grep -e '^pass' -e '^FAIL' $(METAL_FAULT_DIR)/bench.log
+	grep -e '^pass' -e '^FAIL' $(METAL_FAULT_DIR)/bench.log | $(expected)
 	@failed=$$(grep -c '^FAIL' $(METAL_FAULT_DIR)/bench.log); \
 	other=$$(grep -A1 '^FAIL' $(METAL_FAULT_DIR)/bench.log | grep -v -e '^FAIL' -e '^--' | grep -v -c -i '5349_\?4312'); \
 	if [ $$failed -ge 1 ] && [ $$other -eq 0 ]; then \
@@ -182,7 +182,7 @@ metal-locality-fault: $(METAL_BUILD)/final/$(DESIGN).def eco/locality.py
 	  /^NETS / { nets = 1 } nets && $$1 == "-" && $$2 == name { inside = 1 } { print }' $< > $(METAL_BUILD)/locality_fault/moved.def
 	! cmp -s $< $(METAL_BUILD)/locality_fault/moved.def
 	@python3 eco/locality.py $(ECO_BUILD)/final/$(DESIGN).def $(METAL_BUILD)/locality_fault/moved.def --distance-um $(ECO_LOCALITY_UM) \
-	  --rewired > $(METAL_BUILD)/locality_fault/locality.log; code=$$?; tail -3 $(METAL_BUILD)/locality_fault/locality.log; \
+	  --rewired > $(METAL_BUILD)/locality_fault/locality.log; code=$$?; tail -3 $(METAL_BUILD)/locality_fault/locality.log | $(expected); \
 	if [ $$code -eq 1 ] && grep -q -F '  far $(METAL_LOCALITY_FAULT_NET) ' $(METAL_BUILD)/locality_fault/locality.log; then \
 	  echo "metal-locality-fault: pass, the moved wire of $(METAL_LOCALITY_FAULT_NET) was caught"; \
 	else \
