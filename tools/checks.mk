@@ -38,11 +38,12 @@ $(SCAN_DIR)/%/V$(SCAN_TOP): $(SCAN_DIR)/%/$(DESIGN).v $(SCAN_SOURCES) tools/chec
 	  --x-initial unique --x-assign unique --top-module $(SCAN_TOP) $(BENCH_DEFINES) -Mdir $(@D) \
 	  $(BENCH_CELLS) $(SCAN_SOURCES) $< > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
-# $(call scan_run,FOLDER) shifts the pattern through the netlist in FOLDER and leaves its exit code in code.
+# $(call scan_run,FOLDER[,FILTER]) shifts the pattern through the netlist in FOLDER and leaves its exit code in
+# code; its verdict lines go through FILTER, cat unless a fault target gives $(expected).
 scan_run = start=$$(date +%s); \
   timeout $(CHECK_TIMEOUT) $(SCAN_DIR)/$(1)/V$(SCAN_TOP) $$(cat $(SCAN_DIR)/lengths.args) +verilator+rand+reset+2 \
     > $(SCAN_DIR)/$(1)/run.log 2>&1; code=$$?; \
-  grep -e '^chain' -e '^SCAN' $(SCAN_DIR)/$(1)/run.log; \
+  grep -e '^chain' -e '^SCAN' $(SCAN_DIR)/$(1)/run.log | $(or $(2),cat); \
   echo "exit $$code after $$(( $$(date +%s) - start )) s, log $(SCAN_DIR)/$(1)/run.log"
 
 scan-shift: $(SCAN_DIR)/good/V$(SCAN_TOP) $(SCAN_DIR)/lengths.args
@@ -57,7 +58,7 @@ scan-shift: $(SCAN_DIR)/good/V$(SCAN_TOP) $(SCAN_DIR)/lengths.args
 
 # The broken copy must fail on its own chain alone, with a clean simulator exit of 1.
 scan-shift-fault: $(SCAN_DIR)/broken/V$(SCAN_TOP) $(SCAN_DIR)/lengths.args
-	@$(call scan_run,broken); \
+	@$(call scan_run,broken,$(expected)); \
 	if [ $$code -eq 1 ] && grep -q '^SCAN FAIL$$' $(SCAN_DIR)/broken/run.log && \
 	   grep -q '^chain $(SCAN_FAULT_CHAIN): .* FAIL$$' $(SCAN_DIR)/broken/run.log && \
 	   [ $$(grep -c '^chain [0-7]: .* PASS$$' $(SCAN_DIR)/broken/run.log) -eq 7 ]; then \
@@ -80,11 +81,12 @@ $(XCHECK_DIR)/broken/files.f: $(XCHECK_DIR)/good/files.f
 	sed 's#^tests/scan/$(XCHECK_TOP).sv$$#$(@D)/$(XCHECK_TOP).sv#' $< > $@
 	grep -q '^$(@D)/$(XCHECK_TOP).sv$$' $@
 
-# $(call xcheck_run,FOLDER) runs the harness listed in FOLDER and leaves its exit code in code.
+# $(call xcheck_run,FOLDER[,FILTER]) runs the harness listed in FOLDER and leaves its exit code in code; its
+# verdict lines go through FILTER, cat unless a fault target gives $(expected).
 xcheck_run = start=$$(date +%s); \
   timeout $(CHECK_TIMEOUT) poppy sim --threads 4 --build-threads 4 --cache $(XCHECK_DIR)/cache -f $(XCHECK_DIR)/$(1)/files.f \
     --top $(XCHECK_TOP) --seed 1 > $(XCHECK_DIR)/$(1)/run.log 2>&1; code=$$?; \
-  grep -e 'unknown in' -e 'in reset' -e '^XCHECK' $(XCHECK_DIR)/$(1)/run.log; \
+  grep -e 'unknown in' -e 'in reset' -e '^XCHECK' $(XCHECK_DIR)/$(1)/run.log | $(or $(2),cat); \
   echo "exit $$code after $$(( $$(date +%s) - start )) s, log $(XCHECK_DIR)/$(1)/run.log"
 
 xcheck: $(XCHECK_DIR)/good/files.f
@@ -98,7 +100,7 @@ xcheck: $(XCHECK_DIR)/good/files.f
 	fi
 
 xcheck-fault: $(XCHECK_DIR)/broken/files.f
-	@$(call xcheck_run,broken); \
+	@$(call xcheck_run,broken,$(expected)); \
 	if [ $$code -eq 1 ] && grep -q '^XCHECK FAIL$$' $(XCHECK_DIR)/broken/run.log && \
 	   grep -q ' unknown in [1-9][0-9]* of ' $(XCHECK_DIR)/broken/run.log; then \
 	  echo "xcheck-fault: pass, the harness without reset was caught"; \

@@ -60,10 +60,11 @@ define equiv_inputs
 	  $(equiv_common) "registers: paired" "budget_wall_s: $(EQUIV_BUDGET_LAYOUT)" > $(1)/layout/job.yaml
 endef
 
-# $(call equiv_run,FOLDER,PROOF,BUDGET) runs one proof in its real folder and leaves its exit code in code.
+# $(call equiv_run,FOLDER,PROOF,BUDGET[,FILTER]) runs one proof in its real folder and leaves its exit code in
+# code; its verdict lines go through FILTER, cat unless a fault target gives $(expected).
 equiv_run = start=$$(date +%s); \
   ( cd $$(realpath $(1)/$(2)) && timeout $$(( $(3) + 30 )) $(EQUIV) --config job.yaml > equiv.log 2>&1 ); code=$$?; \
-  grep -h -e 'Verdict:' -e 'suspect:' $(1)/$(2)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
+  grep -h -e 'Verdict:' -e 'suspect:' $(1)/$(2)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' | $(or $(4),cat); \
   echo "$(2) proof: exit $$code after $$(( $$(date +%s) - start )) s, log $(1)/$(2)/equiv.log"
 
 equiv_proved = [ $$code -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(1)/$(2)/equiv.log
@@ -99,7 +100,7 @@ equiv-fault:
 	@gate=$$(awk '{print $$2}' $(EQUIV_FAULT_DIR)/fault.txt); \
 	$(call equiv_run,$(EQUIV_FAULT_DIR),rtl,$(EQUIV_BUDGET_RTL)); \
 	$(call equiv_proved,$(EQUIV_FAULT_DIR),rtl) || { echo "equiv-fault: FAIL, the proof did not reach the faulty netlist"; exit 1; }; \
-	$(call equiv_run,$(EQUIV_FAULT_DIR),layout,$(EQUIV_BUDGET_LAYOUT)); \
+	$(call equiv_run,$(EQUIV_FAULT_DIR),layout,$(EQUIV_BUDGET_LAYOUT),$(expected)); \
 	if [ $$code -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_FAULT_DIR)/layout/equiv.log && \
 	   grep -qF "suspect: $$gate " $(EQUIV_FAULT_DIR)/layout/equiv.log; then \
 	  echo "equiv-fault: pass, the inverted gate $$gate was caught"; \
@@ -120,7 +121,8 @@ patch-proof:
 	printf '%s\n' "input_paths:" "  - ['in/new.v']" "  - ['in/patched.v']" "verilog_design1_top: 'metal_check'" \
 	  "verilog_design2_top: 'metal_check'" $(equiv_libraries) "threads: $(THREADS)" "budget_wall_s: 120" > $(PATCH_PROOF_DIR)/job.yaml
 	@( cd $$(realpath $(PATCH_PROOF_DIR)) && timeout 150 $(EQUIV) --config job.yaml > equiv.log 2>&1 ); code=$$?; \
-	grep -h -e 'Verdict:' -e 'Found difference' $(PATCH_PROOF_DIR)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
+	grep -h -e 'Verdict:' -e 'Found difference' $(PATCH_PROOF_DIR)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' \
+	  | $(if $(filter 1,$(PATCH_PROOF_FAULT)),$(expected),cat); \
 	if [ $(PATCH_PROOF_FAULT) -eq 0 ]; then \
 	  [ $$code -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(PATCH_PROOF_DIR)/equiv.log \
 	    || { echo "patch-proof: FAIL, exit $$code"; exit 1; }; \

@@ -88,8 +88,10 @@ define lp_top_inputs
 	  "hints: ['$$(realpath $(1)/hints)']" "budget_wall_s: $(LP_TOP_BUDGET)" > $(1)/job.yaml
 endef
 
+# $(call lp_top_run,FOLDER[,FILTER]) runs the top-level job in FOLDER and leaves its exit code in code; its
+# verdict lines go through FILTER, cat unless a fault target gives $(expected).
 lp_top_run = ( cd $$(realpath $(1)) && timeout $$(( $(LP_TOP_BUDGET) + 30 )) $(EQUIV) --config job.yaml > equiv.log 2>&1 ); \
-  code=$$?; grep -h -e 'Verdict:' -e 'points that differ' $(1)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'
+  code=$$?; grep -h -e 'Verdict:' -e 'points that differ' $(1)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' | $(or $(2),cat)
 
 .PHONY: lp-equiv-top lp-equiv-top-fault
 
@@ -106,7 +108,7 @@ lp-equiv-top-fault: lp-proof-inputs $(MACRO_LIB)
 	  $(LP_TOP_FAULT_DIR).src/rtl/prattle_sic.sv
 	test $$(diff $(LP_PROOF_DIR)/release13/rtl/prattle_sic.sv $(LP_TOP_FAULT_DIR).src/rtl/prattle_sic.sv | grep -c '^>') -eq 1
 	$(call lp_top_inputs,$(LP_TOP_FAULT_DIR),$(LP_TOP_FAULT_DIR).src)
-	@$(call lp_top_run,$(LP_TOP_FAULT_DIR)); \
+	@$(call lp_top_run,$(LP_TOP_FAULT_DIR),$(expected)); \
 	if [ $$code -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(LP_TOP_FAULT_DIR)/equiv.log && \
 	   grep -q 'points that differ, with registers paired by name or behaviour (1): $(LP_TOP_FAULT_MACRO).u_macro.csb0$$' \
 	     $(LP_TOP_FAULT_DIR)/equiv.log; then \
