@@ -1,6 +1,14 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 
+# SETTINGS
+# ECO_SETTINGS names a file of settings for one ECO; without it each setting is that of the 1.0 ECO.
+# eco_keep_wires: the nets that the logic stage touches keep their wires (logic.tcl, route.tcl).
+# eco_local_antennas: the antenna repair on global routes works on the ECO's nets alone.
+set ::eco_keep_wires 0
+set ::eco_local_antennas 0
+if {[info exists ::env(ECO_SETTINGS)]} { source $::env(ECO_SETTINGS) }
+
 # LOAD, WITH THE SETTINGS OF THE 1.0 ECO
 proc load_eco {odb sdc} {
     read_db $odb
@@ -29,6 +37,30 @@ proc release_start_cells {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $::start_cells [$inst getName]]} { $inst setDoNotTouch 0 }
     }
+}
+
+# ANTENNAS
+# The antenna repair on global routes, with the margin of the 1.0 ECO. It checks every net, and with
+# its margin it can put bridges into nets far from the edit that meet the rule. With
+# eco_local_antennas it works on the named nets alone: every other signal net is dont_touch for the
+# call, whose -spare_given leaves such nets as they are.
+proc repair_eco_antennas {names} {
+    if {!$::eco_local_antennas} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+        return
+    }
+    set wanted [dict create]
+    foreach name $names { dict set wanted $name 1 }
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net isDoNotTouch]} continue
+        if {[dict exists $wanted [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    puts "antenna repair on [dict size $wanted] nets, [llength $held] held"
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -spare_given
+    foreach net $held { $net setDoNotTouch 0 }
 }
 
 # Places of every cell, to show that placement moved only new ones.

@@ -62,7 +62,8 @@ def pieces(block, units):
             y = last[1] if y == "*" else int(y)
             last = (x, y)
             points.append(last)
-        via = rest.split(")")[-1].strip()
+        # The semicolon that ends the last wire of a net is not part of its via.
+        via = rest.split(")")[-1].strip().removesuffix(";").strip()
         out.add((layer, tuple(points), via))
     return out
 
@@ -132,7 +133,7 @@ def main():
         print(f"  nearest change {low:g} to {step:g} um from such a cell: {steps[step]} nets")
         low = step
     print(f"nets changed only farther than {args.distance_um:g} um from such a cell: {len(far)}")
-    for name, nearest in far[:20]:
+    for name, nearest in far:
         print(f"  far {name} {nearest:.1f} um")
     if far:
         print("ECO LOCALITY FAIL")

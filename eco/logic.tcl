@@ -171,7 +171,10 @@ while {$changed} {
 note "gates removed: [llength $removed]"
 foreach line $removed { note "  removed $line" }
 
-# Nets left with no pin go; every other touched net loses its wires and is routed again.
+# Nets left with no pin go; every other touched net is routed again. It loses its wires, unless
+# eco_keep_wires is set: then a net of the start layout keeps them, and the route goes on from what is
+# left of them, so that the trunk of a long net stays where it was and only its ends near the edit
+# are drawn anew. The route stage reads the list of these nets.
 set rerouted {}
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
@@ -182,10 +185,13 @@ foreach name [lsort [dict keys $touched]] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL" && !$::eco_keep_wires} { odb::dbWire_destroy $wire }
     lappend rerouted $name
 }
 note "nets to route: [llength $rerouted]"
+set channel [open $reports/nets_to_route.txt w]
+puts $channel [join $rerouted \n]
+close $channel
 foreach name $rerouted { note "  route $name" }
 
 # PLACEMENT

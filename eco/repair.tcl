@@ -37,7 +37,7 @@ proc repair_round {edits} {
     }
     global_route -end_incremental
     set places [cell_places]
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    repair_eco_antennas $nets
     place_new_cells $places
     set left [route_detail $::reports/drc.rpt]
     if {$left} { error "$left router violations after the repair round" }

@@ -16,6 +16,22 @@ foreach net [$block getNets] {
     lappend open_nets $net
 }
 puts "nets without wires: [llength $open_nets]"
+# With eco_keep_wires the nets that the logic stage left with their wires, which it lists beside its
+# database, are updated too.
+if {$::eco_keep_wires} {
+    set listed [file join [file dirname $::env(ECO_FROM)] nets_to_route.txt]
+    set channel [open $listed]
+    set kept 0
+    foreach name [split [string trim [read $channel]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "no net $name of $listed" }
+        if {[$net getWire] eq "NULL"} continue
+        lappend open_nets $net
+        incr kept
+    }
+    close $channel
+    puts "nets with kept wires: $kept"
+}
 
 global_route -start_incremental
 foreach net $open_nets {
@@ -34,7 +50,7 @@ read_start_cells $::env(ECO_START_CELLS)
 
 # ANTENNAS AND DETAILED ROUTE
 set places [cell_places]
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_eco_antennas [lmap net $open_nets { $net getName }]
 place_new_cells $places
 set left [route_detail $reports/drc.rpt]
 check_antennas -verbose

@@ -180,9 +180,11 @@ else
 # registers (square/registers.txt, all of the APB block) take their cones from the patched synthesis;
 # every cell of the base layout keeps its size and place, the new gates are legalized round them, the
 # touched nets are routed again, and one repair round in each mode and the fill follow, as in 1.1.
+# Two settings of square/mend.tcl keep the mend's wiring changes near the APB block: touched nets of
+# the base layout keep their wires, and the antenna repair bridges only the mend's nets.
 SQ_START := $(SQ_BASE)/final/$(DESIGN).odb
 SQ_MEND_DIR := $(SQ_BUILD)/mend
-sq_eco = $(SQ_ENV) FUNC_SDC=constraints/func.sdc $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+sq_eco = $(SQ_ENV) FUNC_SDC=constraints/func.sdc ECO_SETTINGS=square/mend.tcl $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
 
 .PHONY: square-base
 square-base:
@@ -199,14 +201,14 @@ $(SQ_MEND_DIR)/logic/cones.json: $(SQ_BUILD)/synth/$(DESIGN).v $(SQ_BUILD)/synth
 	  --out $@ > $(@D)/cones.log || { cat $(@D)/cones.log; exit 1; }
 	head -4 $(@D)/cones.log
 
-$(SQ_MEND_DIR)/stamps/logic.md5: $(SQ_MEND_DIR)/logic/cones.json $(SQ_START) flow/setup.tcl eco/common.tcl eco/logic.tcl FORCE
+$(SQ_MEND_DIR)/stamps/logic.md5: $(SQ_MEND_DIR)/logic/cones.json $(SQ_START) flow/setup.tcl eco/common.tcl eco/logic.tcl square/mend.tcl FORCE
 	$(stamp)
 
 $(SQ_MEND_DIR)/logic/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/logic.md5
 	ECO_START=$(SQ_START) ECO_CONES=$(SQ_MEND_DIR)/logic/cones.tcl ECO_STAGE=$(@D) $(call sq_eco,eco/logic.tcl,$(@D)/logic.log)
 	cat $(@D)/figures.txt
 
-$(SQ_MEND_DIR)/stamps/route.md5: $(SQ_MEND_DIR)/logic/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/route.tcl FORCE
+$(SQ_MEND_DIR)/stamps/route.md5: $(SQ_MEND_DIR)/logic/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/route.tcl square/mend.tcl FORCE
 	$(stamp)
 
 $(SQ_MEND_DIR)/route/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/route.md5
@@ -216,7 +218,7 @@ $(SQ_MEND_DIR)/route/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/route.md5
 	cat $(@D)/figures.txt
 
 $(SQ_MEND_DIR)/stamps/repair_func.md5: $(SQ_MEND_DIR)/route/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/repair.tcl \
-  constraints/func.sdc FORCE
+  constraints/func.sdc square/mend.tcl FORCE
 	$(stamp)
 
 $(SQ_MEND_DIR)/repair_func/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/repair_func.md5
@@ -226,7 +228,7 @@ $(SQ_MEND_DIR)/repair_func/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/repair_func.md5
 	cat $(@D)/figures.txt
 
 $(SQ_MEND_DIR)/stamps/repair_shift.md5: $(SQ_MEND_DIR)/repair_func/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl \
-  eco/repair.tcl constraints/shift.sdc FORCE
+  eco/repair.tcl constraints/shift.sdc square/mend.tcl FORCE
 	$(stamp)
 
 $(SQ_MEND_DIR)/repair_shift/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/repair_shift.md5
@@ -235,7 +237,7 @@ $(SQ_MEND_DIR)/repair_shift/$(DESIGN).odb: $(SQ_MEND_DIR)/stamps/repair_shift.md
 	  ECO_STAGE=$(@D) $(call sq_eco,eco/repair.tcl,$(@D)/repair.log)
 	cat $(@D)/figures.txt
 
-$(SQ_MEND_DIR)/stamps/finish.md5: $(SQ_MEND_DIR)/repair_shift/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/finish.tcl FORCE
+$(SQ_MEND_DIR)/stamps/finish.md5: $(SQ_MEND_DIR)/repair_shift/$(DESIGN).odb flow/setup.tcl flow/wire_rc.tcl eco/common.tcl eco/finish.tcl square/mend.tcl FORCE
 	$(stamp)
 
 $(SQ_BUILD)/final/$(DESIGN).def $(SQ_BUILD)/final/$(DESIGN).odb &: $(SQ_MEND_DIR)/stamps/finish.md5
