@@ -337,7 +337,7 @@ square-locality-fault: eco/locality.py
 	! cmp -s $(SQ_BUILD)/final/$(DESIGN).def $(SQ_BUILD)/locality_fault/moved.def
 	@python3 eco/locality.py $(SQ_BASE)/final/$(DESIGN).def $(SQ_BUILD)/locality_fault/moved.def --distance-um $(ECO_LOCALITY_UM) \
 	  > $(SQ_BUILD)/locality_fault/locality.log; code=$$?; tail -3 $(SQ_BUILD)/locality_fault/locality.log | $(expected); \
-	if [ $$code -eq 1 ] && grep -q '^  far $(SQ_LOCALITY_FAULT_NET) ' $(SQ_BUILD)/locality_fault/locality.log; then \
+	if [ $$code -eq 1 ] && grep -q -F '  far $(SQ_LOCALITY_FAULT_NET) ' $(SQ_BUILD)/locality_fault/locality.log; then \
 	  echo "square-locality-fault: pass, the moved wire of $(SQ_LOCALITY_FAULT_NET) was caught"; \
 	else \
 	  echo "square-locality-fault: FAIL, the moved wire of $(SQ_LOCALITY_FAULT_NET) was not caught"; exit 1; \
