@@ -29,7 +29,7 @@ sq_outline_fault = \
     > $(SQ_FAULT_DIR)/$(1).def && \
   ! cmp -s $(SQ_CHECK_DEF) $(SQ_FAULT_DIR)/$(1).def && \
   ! python3 square/outline_check.py $(SQ_FAULT_DIR)/$(1).def --lef $(TECH_LEF) > $(SQ_FAULT_DIR)/$(1).rpt && \
-  $(expected) $(SQ_FAULT_DIR)/$(1).rpt && \
+  { grep "OUTLINE FAIL" $(SQ_FAULT_DIR)/$(1).rpt | $(expected); } && \
   grep -q "^OUTLINE FAIL: $(4)" $(SQ_FAULT_DIR)/$(1).rpt && \
   test $$(grep -c "OUTLINE FAIL" $(SQ_FAULT_DIR)/$(1).rpt) -eq 1
 
