@@ -695,7 +695,8 @@ grid, tree, placement and route are new (``square/``). The release layout is
 that layout with the mend of the APB side's crossings added by an ECO
 (``square/rtl.patch``): the cones of the 260 changed APB registers go in
 beside the placed cells, every other cell keeps its size and place, and only
-the touched nets are routed again. The figures of this section are those of
+the touched nets are routed again, from the wires that they keep
+(``square/mend.tcl``). The figures of this section are those of
 the layout without the mend unless they say otherwise.
 
 Arrangements

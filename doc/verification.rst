@@ -463,13 +463,12 @@ Not checked by the two tests:
   own checks: the outline, the floorplan and scan check, the five earlier
   final DEFs against R54's sums and the base layout's against R68's, the
   spare set against 1.1's, and the locality of the mend (every net whose
-  wires changed passes within 150 um of a cell that the ECO added or
-  removed). Each has a fault target that must fail. The locality check
-  fails on the 1.5 layout (116 of 858 changed nets only farther than
-  150 um, up to 385.7 um, R70), and so does its fault target, because the
-  repair rounds change cells across the die and one lies within 150 um of
-  the moved tap wire; both stay in ``make square-all-checks`` as misses. The 1.2 slot check (``make macro-slots``)
-  does not run on 1.5, whose slots are its own.
+  wires changed passes within 150 um of a cell that the ECO added, removed
+  or changed). Each has a fault target that must fail. On the 1.5 layout
+  every one of the 680 nets whose wires the mend changed lies within 10 um
+  of such a cell (R73), and the locality fault target's moved tap wire is
+  reported alone, 490.8 um from the nearest one (R72). The 1.2 slot check
+  (``make macro-slots``) does not run on 1.5, whose slots are its own.
 - The floorplan and scan check traces each chain through buffers, inverters,
   the inverting buffers that repair inserts and hold delay cells. Before it
   knew the inverting buffers, it stopped three chains at a ``bufinv_16``
