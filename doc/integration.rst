@@ -230,7 +230,8 @@ delay against it, with the register nearest that mean as the reference), not
 from the clock pin and not from the mean of the port registers alone. The
 chip must therefore clock each neighbour's registers that much later than
 the block's clock pin. The table gives that mean for each release, clock,
-mode and corner, from the sign-off of the released layout (run R70), with
+mode and corner, from the sign-off of the released layout (R73 for 1.0 to
+1.3, R70 for 1.4 and R72 for 1.5, each on the final DEF that R73 rebuilt), with
 the largest offset of any port register from it. It is written by
 ``doc/clock_arrival_table.py`` from the sign-off reports.
 
@@ -319,19 +320,19 @@ the largest offset of any port register from it. It is written by
      - 1,858.2 ps, 123.8 ps
    * - 1.5
      - ``core_clk``, ``func`` (376)
-     - 5,698.0 ps, 377.6 ps
-     - 3,145.6 ps, 185.8 ps
-     - 2,067.0 ps, 101.5 ps
+     - 5,699.7 ps, 377.7 ps
+     - 3,146.7 ps, 185.8 ps
+     - 2,067.7 ps, 101.5 ps
    * -
      - ``apb_clk``, ``func`` (221)
-     - 2,068.5 ps, 90.8 ps
-     - 1,158.7 ps, 58.5 ps
-     - 755.3 ps, 43.6 ps
+     - 2,077.0 ps, 91.0 ps
+     - 1,162.8 ps, 59.2 ps
+     - 757.5 ps, 44.3 ps
    * -
      - ``core_clk``, ``shift`` (598)
-     - 5,700.0 ps, 375.7 ps
-     - 3,147.2 ps, 184.1 ps
-     - 2,067.8 ps, 100.7 ps
+     - 5,701.9 ps, 375.5 ps
+     - 3,148.5 ps, 184.1 ps
+     - 2,068.6 ps, 100.6 ps
 
 ``apb_clk`` is asynchronous to ``core_clk``. Every crossing inside the block
 goes through a two-flop synchronizer or a four-phase handshake, so the chip
@@ -684,7 +685,7 @@ square-views``).
   as in 1.2's slot, at the square's own heights.
 - **Clock insertion:** the tree is new, so the neighbours of a 1.5
   instance are clocked by the 1.5 rows of the table in Clocks, not by 1.2's.
-  ``make square-clock-table`` on the final layout of R70 gives, for each
+  ``make square-clock-table`` on the final layout of R73 gives, for each
   clock, mode and corner, the mean insertion to the port registers alone and
   the largest offset of one of them from that mean:
 
@@ -697,23 +698,23 @@ square-views``).
        - largest offset, ps (ss, tt, ff)
      * - ``core_clk``, ``func``
        - 376
-       - 5,574.7, 3,059.0, 2,008.7
-       - 403.5, 204.0, 115.7
+       - 5,574.8, 3,058.8, 2,008.6
+       - 403.7, 204.2, 115.8
      * - ``apb_clk``, ``func``
        - 222
-       - 2,024.9, 1,129.5, 739.0
-       - 90.8, 57.4, 43.5
+       - 2,039.6, 1,138.7, 744.2
+       - 89.7, 56.8, 43.6
      * - ``core_clk``, ``shift``
        - 598
-       - 5,596.1, 3,079.3, 2,020.9
-       - 382.1, 183.6, 103.4
+       - 5,600.7, 3,082.0, 2,022.5
+       - 377.8, 181.0, 101.8
 
-  The mend's ECO kept the tree's cells, but its route moved wires of the
-  APB domain: against the layout without the mend (R68, 223 APB port
-  registers), the ``apb_clk`` mean at the slow corner is 54.2 ps later and
-  its largest offset 41.3 ps larger. A chip that took R68's figures for 1.5
-  takes these. The sign-off's clock check holds every port register within
-  its bound around the mean (R70).
+  The mend's ECO keeps the tree's cells, but its route moves wires of the APB
+  clock's leaf nets next to its new gates: against the layout without the
+  mend (R68, 223 APB port registers), the ``apb_clk`` mean at the slow corner
+  is 68.9 ps later and its largest offset 40.2 ps larger. A chip that took
+  R68's figures for 1.5 takes these. The sign-off's clock check holds every
+  port register within its bound around the mean (R72).
 - **Scan:** the chains are stitched again on the 1.5 placement, eight and
   balanced (1,031 to 1,039 flops), so the chip generates its scan patterns
   again for 1.5.
@@ -722,7 +723,7 @@ square-views``).
   input tied and every output open.
 
 Power for the chip's budget, at the workload and ``tt_025C_1v80`` with the
-specification's 6 mW a macro (sign-off power check of R70 for 1.5):
+specification's 6 mW a macro (sign-off power check of R72 for 1.5):
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +742,7 @@ specification's 6 mW a macro (sign-off power check of R70 for 1.5):
      - 326.0 mW
    * - 1.5
      - square
-     - 109.06 mW
+     - 109.07 mW
      - 327.2 mW
 
 Spare cells
