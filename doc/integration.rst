@@ -231,7 +231,7 @@ from the clock pin and not from the mean of the port registers alone. The
 chip must therefore clock each neighbour's registers that much later than
 the block's clock pin. The table gives that mean for each release, clock,
 mode and corner, from the sign-off of the released layout (R73 for 1.0 to
-1.3, R70 for 1.4 and R72 for 1.5, each on the final DEF that R73 rebuilt), with
+1.4 and R72 for 1.5, each on the final DEF that R73 rebuilt), with
 the largest offset of any port register from it. It is written by
 ``doc/clock_arrival_table.py`` from the sign-off reports.
 

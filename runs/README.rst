@@ -733,3 +733,31 @@ count). Area is placed standard-cell area without fill and taps.
      - 54,978
      - 554,247
      - ``r70_crossing_mend.rst``
+   * - R72
+     - 1.5 mend with ``square/mend.tcl`` (touched nets keep their wires,
+       antenna repair on the mend's nets alone), working checkout at
+       ``fe12b24``: all 680 nets with changed wires within 10 um of an
+       edited cell (R70's: 116 of 858 beyond 150 um); final DEF
+       ``40e269af``; ``signoff run`` SIGNOFF PASS, 33 passed
+     - +0.749
+     - 0
+     - +0.113
+     - 201 (mend's incremental route)
+     - 0
+     - 54,967
+     - 554,190
+     - ``r72_mend_locality.rst``
+   * - R73
+     - ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of
+       ``fe12b24``: 1.0 to 1.4 equal to R54, 1.5 base equal to R68, 1.5
+       final DEF ``40e269af``; every own check passed on all six layouts;
+       SIGNOFF PASS for 1.0 (29 passed) and 1.1 to 1.4 (31 each); the 1.5
+       sign-off run not recorded
+     - +0.236 (1.4)
+     - 0
+     - +0.043 (1.4)
+     -
+     - 0
+     - 54,967 (1.5)
+     - 554,190 (1.5)
+     - ``r72_mend_locality.rst``
