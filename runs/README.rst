@@ -751,11 +751,10 @@ count). Area is placed standard-cell area without fill and taps.
      - ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of
        ``fe12b24``: 1.0 to 1.4 equal to R54, 1.5 base equal to R68, 1.5
        final DEF ``40e269af``; every own check passed on all six layouts;
-       SIGNOFF PASS for 1.0 (29 passed) and 1.1 to 1.4 (31 each); the 1.5
-       sign-off run not recorded
-     - +0.236 (1.4)
+       SIGNOFF PASS for 1.0 (29 passed) and 1.1 to 1.5 (31 each); exit 0
+     - +0.749 (1.5)
      - 0
-     - +0.043 (1.4)
+     - +0.113 (1.5)
      -
      - 0
      - 54,967 (1.5)

@@ -167,7 +167,7 @@ R73, clean build and sign-off
 -----------------------------
 
 A fresh clone of ``fe12b24``, an empty build folder and an empty ``HOME``:
-``make signoff SIGNOFF_OPTIONS=--record``, started at 09:29. Every final DEF of 1.0 to 1.4 equals R54's (``5cebadb8``,
+``make signoff SIGNOFF_OPTIONS=--record`` from 09:29 to 14:37, exit 0. Every final DEF of 1.0 to 1.4 equals R54's (``5cebadb8``,
 ``7f40702a``, ``a88b3a11``, ``11afb66a``, ``d4790c38``), the 1.5 base equals
 R68's (``57c9f42f``), and the 1.5 final DEF is ``40e269af``, R72's. Every own
 check passed on the six layouts; ``build/sq15-checks.log`` ends with exit 0,
@@ -209,17 +209,14 @@ caught``.
      - 115.46
      - 0.418%
    * - 1.5
-     - started at 14:12; not recorded here
-     -
-     -
-     -
+     - SIGNOFF PASS, 31 passed
+     - +0.749, +0.113
+     - 109.07
+     - 0.495%
 
 ``lock`` and ``record`` are not applicable in the clone; 1.0 also leaves
 ``frozen``, ``levels`` and ``faults`` not applicable, as in R70. The figures
-of 1.0 to 1.4 equal R70's. The 1.5 sign-off run, the last step of ``make
-signoff``, had not ended when this record was written, so neither its
-verdict nor the exit code of ``make signoff`` is given; R72 is the sign-off
-of the same final DEF. A ``.ci/run`` in another clone of ``fe12b24``, with
+of 1.0 to 1.4 equal R70's, and those of 1.5 R72's. A ``.ci/run`` in another clone of ``fe12b24``, with
 an empty ``HOME``, passed beside this run in 34 min 51 s, over CI's 20-minute
 aim; the landing CI of ``c5ad240`` had taken 27 min 32 s.
 
