@@ -6,8 +6,9 @@ EQUIV_DIR ?= $(EQUIV_FROM)/equiv
 EQUIV_ODB = $(EQUIV_FROM)/place/$(DESIGN).odb
 EQUIV_SYNTH = $(EQUIV_FROM)/synth
 
-# Both budgets with their time-outs stay inside 8 minutes of CI. A time-out only stops a proof that
-# overruns its own budget.
+# At 4 threads on the reference machine of the tools notes the first job takes about 20 s and the
+# second a few seconds; the budgets are over ten times that. A job ends at its verdict, so a budget
+# only bounds one that finds none, and a time-out 30 s later stops a job that overruns its budget.
 EQUIV_BUDGET_RTL := 300
 EQUIV_BUDGET_LAYOUT := 120
 
@@ -61,23 +62,23 @@ define equiv_inputs
 endef
 
 # $(call equiv_run,FOLDER,PROOF,BUDGET[,FILTER]) runs one proof in its real folder and leaves its exit code in
-# code; its verdict lines go through FILTER, cat unless a fault target gives $(expected).
-equiv_run = start=$$(date +%s); \
-  ( cd $$(realpath $(1)/$(2)) && timeout $$(( $(3) + 30 )) $(EQUIV) --config job.yaml > equiv.log 2>&1 ); code=$$?; \
+# code; its verdict lines and its time go through FILTER, cat unless a fault target gives $(expected). Its
+# time leaves out the wait for the lock.
+equiv_run = ( cd $$(realpath $(1)/$(2)) && $(PROOF_LOCK) sh -c 'start=$$(date +%s); timeout $$(( $(3) + 30 )) \
+  $(EQUIV) --config job.yaml > equiv.log 2>&1; code=$$?; echo $$(( $$(date +%s) - start )) > seconds; exit $$code' ); code=$$?; \
   grep -h -e 'Verdict:' -e 'suspect:' $(1)/$(2)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' | $(or $(4),cat); \
-  echo "$(2) proof: exit $$code after $$(( $$(date +%s) - start )) s, log $(1)/$(2)/equiv.log"
+  echo "$(2) proof: exit $$code after $$(cat $(1)/$(2)/seconds) s of a $(3) s budget, log $(1)/$(2)/equiv.log" | $(or $(4),cat)
 
 equiv_proved = [ $$code -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(1)/$(2)/equiv.log
 
 # PROOF
 equiv:
 	$(call equiv_inputs,$(EQUIV_DIR))
-	@begin=$$(date +%s); \
-	$(call equiv_run,$(EQUIV_DIR),rtl,$(EQUIV_BUDGET_RTL)); \
+	@$(call equiv_run,$(EQUIV_DIR),rtl,$(EQUIV_BUDGET_RTL)); \
 	$(call equiv_proved,$(EQUIV_DIR),rtl) || { echo "equiv: FAIL, the synthesized netlist is not proved against the RTL"; exit 1; }; \
 	$(call equiv_run,$(EQUIV_DIR),layout,$(EQUIV_BUDGET_LAYOUT)); \
 	$(call equiv_proved,$(EQUIV_DIR),layout) || { echo "equiv: FAIL, the placed netlist is not proved against the synthesized one"; exit 1; }; \
-	echo "equiv: pass, both proofs in $$(( $$(date +%s) - begin )) s"
+	echo "equiv: pass, both proofs"
 
 # The first proof alone, for a netlist whose layout CI does not build.
 equiv-rtl:
@@ -120,7 +121,7 @@ patch-proof:
 	done
 	printf '%s\n' "input_paths:" "  - ['in/new.v']" "  - ['in/patched.v']" "verilog_design1_top: 'metal_check'" \
 	  "verilog_design2_top: 'metal_check'" $(equiv_libraries) "threads: $(THREADS)" "budget_wall_s: 120" > $(PATCH_PROOF_DIR)/job.yaml
-	@( cd $$(realpath $(PATCH_PROOF_DIR)) && timeout 150 $(EQUIV) --config job.yaml > equiv.log 2>&1 ); code=$$?; \
+	@( cd $$(realpath $(PATCH_PROOF_DIR)) && $(PROOF_LOCK) timeout 150 $(EQUIV) --config job.yaml > equiv.log 2>&1 ); code=$$?; \
 	grep -h -e 'Verdict:' -e 'Found difference' $(PATCH_PROOF_DIR)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' \
 	  | $(if $(filter 1,$(PATCH_PROOF_FAULT)),$(expected),cat); \
 	if [ $(PATCH_PROOF_FAULT) -eq 0 ]; then \

@@ -17,7 +17,7 @@ lp_equiv_job = printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']"
   "budget_wall_s: $(LP_EQUIV_BUDGET)" $(2) > $(1)/job.yaml
 
 # $(call lp_equiv_run,FOLDER) runs one job in its real folder and leaves its exit code in code.
-lp_equiv_run = ( cd $$(realpath $(1)) && timeout $$(( $(LP_EQUIV_BUDGET) + 30 )) $(EQUIV) --config job.yaml > equiv.log 2>&1 ); \
+lp_equiv_run = ( cd $$(realpath $(1)) && $(PROOF_LOCK) timeout $$(( $(LP_EQUIV_BUDGET) + 30 )) $(EQUIV) --config job.yaml > equiv.log 2>&1 ); \
   code=$$?; grep -h -e 'Verdict:' -e 'points that differ' $(1)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'
 
 lp-equiv-sram: lp-proof-inputs $(MACRO_LIB)
@@ -66,7 +66,11 @@ lp-equiv-sram: lp-proof-inputs $(MACRO_LIB)
 # select of its neighbour in the 1.3 RTL and must fail at that macro's csb0 alone.
 LP_TOP_DIR := build/lp_proof/top
 LP_TOP_FAULT_DIR := build/lp_proof/top_fault
-LP_TOP_BUDGET := 300
+# At 4 threads on the reference machine of the tools notes the good job ends EQUIVALENT in about 20 s
+# and the fault's job NOT-EQUIVALENT in 250 to 320 s, or about 600 s with half a core for each thread.
+# A job ends at its verdict, so the budget only bounds one that finds none: 1,500 s is about five
+# times the fault's time.
+LP_TOP_BUDGET := 1500
 LP_TOP_MACROS := 10
 LP_TOP_FAULT_MACRO := u_res_a1_b0
 lp_top_sources = $(patsubst rtl/%,$(1)/rtl/%,$(SOURCES))
@@ -89,9 +93,11 @@ define lp_top_inputs
 endef
 
 # $(call lp_top_run,FOLDER[,FILTER]) runs the top-level job in FOLDER and leaves its exit code in code; its
-# verdict lines go through FILTER, cat unless a fault target gives $(expected).
-lp_top_run = ( cd $$(realpath $(1)) && timeout $$(( $(LP_TOP_BUDGET) + 30 )) $(EQUIV) --config job.yaml > equiv.log 2>&1 ); \
-  code=$$?; grep -h -e 'Verdict:' -e 'points that differ' $(1)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' | $(or $(2),cat)
+# verdict lines and its time go through FILTER, cat unless a fault target gives $(expected).
+lp_top_run = ( cd $$(realpath $(1)) && $(PROOF_LOCK) sh -c 'start=$$(date +%s); timeout $$(( $(LP_TOP_BUDGET) + 30 )) \
+  $(EQUIV) --config job.yaml > equiv.log 2>&1; code=$$?; echo $$(( $$(date +%s) - start )) > seconds; exit $$code' ); \
+  code=$$?; grep -h -e 'Verdict:' -e 'points that differ' $(1)/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' | $(or $(2),cat); \
+  echo "eqcheck: exit $$code after $$(cat $(1)/seconds) s of a $(LP_TOP_BUDGET) s budget, log $(1)/equiv.log" | $(or $(2),cat)
 
 .PHONY: lp-equiv-top lp-equiv-top-fault
 

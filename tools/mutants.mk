@@ -2,6 +2,8 @@
 MUTANT_DIR ?= build/mutants
 MUTANT_PROOFS := build_start_no_reset core_reset_sync_no_reset
 MUTANT_FAULT := core_reset_sync_set
+# The two proofs take about 50 s and 30 s and the fault's about 3 s, at 4 threads on the reference
+# machine of the tools notes; the budget is over fifteen times the longest.
 MUTANT_BUDGET := 900
 
 # UNITS LEFT AS BOXES
@@ -46,7 +48,7 @@ printf '%s\n' "input_paths:" "  - ['in/golden.v', 'in/golden.v.boxes']" "  - ['i
   "unset_registers: coupled" "clock: ['core_clk', 'apb_clk']" "constants: {scan_en: 0, test_mode: 0}" \
   "control_rule: off" "golden_x: free" "threads: $(THREADS)" "budget_wall_s: $(MUTANT_BUDGET)" \
   "report_json: report.json" > $$dir/job.yaml && \
-{ (cd $$(realpath $$dir) && exec timeout $$(( $(MUTANT_BUDGET) + 300 )) $(EQUIV) --config job.yaml > proof.log 2>&1); code=$$?; }; \
+{ (cd $$(realpath $$dir) && exec $(PROOF_LOCK) timeout $$(( $(MUTANT_BUDGET) + 300 )) $(EQUIV) --config job.yaml > proof.log 2>&1); code=$$?; }; \
 verdict=$$(grep -o 'Verdict: [A-Z-]*' $$dir/proof.log 2>/dev/null | tail -n 1); \
 case "$$code $$verdict" in \
   "0 Verdict: EQUIVALENT") result=proved ;; \

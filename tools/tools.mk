@@ -3,6 +3,12 @@ SYNTH := gatesyn
 PNR := laypnr -no_splash -threads $(THREADS) -exit
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 EQUIV := eqcheck
+
+# PROOFS
+# $(PROOF_LOCK) COMMAND runs one proof at a time, so that no two proofs of the flow share the machine
+# when releases are built side by side. The lock is taken before a proof's budget and time-out start.
+PROOF_LOCK = flock $(CURDIR)/build/.proofs.lock
+
 ROUTER_OPTIONS := tools/router_options.tcl
 METAL_ROUTER_OPTIONS := tools/metal_router_options.tcl
 
