@@ -35,7 +35,7 @@ lp-proof-inputs:
 
 # $(call lp_proof_run,FOLDER,TASKS) runs the tasks in FOLDER and leaves the prover's exit code in code.
 lp_proof_run = rm -rf $(1) && cp -r $(LP_PROOF_DIR)/in $(1) && \
-  ( cd $(1) && timeout $(LP_PROOF_WALL) sby -f -j 4 sram.sby $(2) > sby.log 2>&1 ); code=$$?
+  ( cd $(1) && $(PROOF_LOCK) timeout $(LP_PROOF_WALL) sby -f -j 4 sram.sby $(2) > sby.log 2>&1 ); code=$$?
 
 # $(call lp_proof_task,FOLDER,TASK) gives the status word, exit code and processor seconds of one task.
 lp_proof_task = $$(cat $(1)/sram_$(2)/status 2>/dev/null || echo MISSING)
