@@ -301,7 +301,8 @@ level passes ``scan_en`` to its ten instances.
   ``core_clk`` again in a copy of the 1.3 netlist. Without the join, only
   the ten ``clk0`` pins differ (a scratch run). ``make lp-equiv-top-fault``
   gives one macro its neighbour's select and must fail at that macro's
-  ``csb0`` alone. Composed with the wrapper proof, it gives 1.3 against 1.2
+  ``csb0`` alone; it ends NOT-EQUIVALENT after 4 to 5 minutes on the
+  reference machine (tools notes, Budgets and time-outs). Composed with the wrapper proof, it gives 1.3 against 1.2
   in ``func``: equal with the testbench's macro model, and equal wherever
   1.2 gives a value with the kit's. No single proof of the whole block with
   macro models was run; the two proofs are composed.
