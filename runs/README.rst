@@ -760,3 +760,44 @@ count). Area is placed standard-cell area without fill and taps.
      - 54,967 (1.5)
      - 554,190 (1.5)
      - ``r72_mend_locality.rst``
+   * - R74
+     - measurement of the 1.3 top-level fault proof: NOT-EQUIVALENT at
+       ``u_res_a1_b0.u_macro.csb0`` after 237 to 319 s at 4 threads with
+       budgets of 260 to 3,000 s, 581 and 626 s at half speed, INCONCLUSIVE
+       with 240 s and less or on one core; ``LP_TOP_BUDGET`` 300 -> 1,500 s
+       and the proof lock (``bb8e9a3``, ``4b120f8``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r74_proof_budgets.rst``
+   * - R75
+     - ``make signoff`` in a fresh clone of ``4b120f8``: all six final DEFs
+       equal R73's; every own check passed on all six layouts (1.3 and 1.4
+       fault proofs NOT-EQUIVALENT after 267 s and 238 s); SIGNOFF PASS for
+       1.0 (30 passed) and 1.1 to 1.3 (32 each); the 1.4 and 1.5 sign-off
+       runs had not ended when this row was written
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r74_proof_budgets.rst``
+   * - R76
+     - ``make -k lp-checks`` beside ``make -k square-all-checks``, both held
+       to 8 cores, on R75's layouts at ``4b120f8``: lp-checks exited 0, the
+       fault proof NOT-EQUIVALENT after 288 s; square-all-checks failed only
+       at the earlier-DEF check, whose 1.4 DEF the copy lacked
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r74_proof_budgets.rst``
