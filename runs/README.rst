@@ -778,8 +778,7 @@ count). Area is placed standard-cell area without fill and taps.
      - ``make signoff`` in a fresh clone of ``4b120f8``: all six final DEFs
        equal R73's; every own check passed on all six layouts (1.3 and 1.4
        fault proofs NOT-EQUIVALENT after 267 s and 238 s); SIGNOFF PASS for
-       1.0 (30 passed) and 1.1 to 1.3 (32 each); the 1.4 and 1.5 sign-off
-       runs had not ended when this row was written
+       1.0 (30 passed) and 1.1 to 1.5 (32 each); exit 0 after 351 min
      -
      -
      -

@@ -197,12 +197,14 @@ started at 23:05.
        alone after 238 s
    * - sign-off of 1.4
      - 03:50
-     - not ended when this record was written
-     -
+     - 04:19
+     - ``SIGNOFF PASS prattle_sic-fast: 32 passed``
    * - sign-off of 1.5
-     - after 1.4
-     -
-     -
+     - 04:19
+     - 04:57
+     - ``SIGNOFF PASS prattle_sic-square: 32 passed``
+
+``make signoff`` exited 0 at 04:57, after 351 min.
 
 ``fast-sdc-check-fault`` prints ``derive_sdc: FAIL, ...`` from its broken
 copy without the ``expected on the broken copy:`` prefix; the target passed.
